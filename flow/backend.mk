@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 backend_default_goal := $(.DEFAULT_GOAL)
 backend_port := $(LAYOUT_BUILD)/kapiti_port
 backend_rde := $(LAYOUT_BUILD)/kapiti_rde
-backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(CONSTRAINTS)/$(1)/func.sdc
+backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)
 
 # run a stage script: $(1) script, $(2) level, $(3) log name, $(4) more variables
 # Each run appends its wall time to the level's times.txt.
@@ -28,7 +28,7 @@ MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7
   --empty fakeram_256x64
 
 .PHONY: backend backend-port backend-rde
-.SECONDARY: $(foreach level,$(backend_port) $(backend_rde),$(foreach stage,cts route,$(level)/$(stage).odb))
+.SECONDARY: $(foreach level,$(backend_port) $(backend_rde),$(foreach stage,cts route,$(level)/$(stage).odb)) $(backend_rde)/eco.odb
 
 backend: backend-port backend-rde
 
@@ -46,6 +46,12 @@ $(LAYOUT_BUILD)/%/route.odb: $(LAYOUT_BUILD)/%/cts.odb flow/route.tcl $(call bac
 
 $(LAYOUT_BUILD)/%/final.odb $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.v: $(LAYOUT_BUILD)/%/route.odb flow/finish.tcl $(call backend_scripts,%)
 	$(call backend_run,flow/finish.tcl,$*,finish)
+
+# The top's routed layout is repaired on its own extraction before fill.
+$(backend_rde)/eco.odb: $(backend_rde)/route.odb flow/eco.tcl $(call backend_scripts,kapiti_rde)
+	$(call backend_run,flow/eco.tcl,kapiti_rde,eco)
+
+$(backend_rde)/final.odb: $(backend_rde)/eco.odb
 
 # The top times and balances its tree with the routed partition's views.
 $(backend_rde)/cts.odb: $(backend_port)/kapiti_port.lef $(backend_port)/kapiti_port_SS.lib $(backend_port)/kapiti_port_FF.lib

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] $level.tcl]
 
 # Setup is repaired at the slow corner and hold at the fast one, in the same session.
 set corners {SS FF}
-define_corners {*}$corners
 
 # Hold is padded to 15 ps at every repair: 6 ps for hold inside a block
 # reading worse in flat timing than alone, and 9 ps for the clock skew that
@@ -22,22 +21,103 @@ if {[info exists block_views]} {
   read_lef $block_views.lef
 }
 foreach corner $corners {
+  set libraries($corner) {}
   foreach vt {RVT LVT SLVT} {
     foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+      lappend libraries($corner) $platform/lib/NLDM/asap7sc7p5t_$name
     }
   }
   # The SRAM has a typical view only, which stands in at both corners.
-  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+  lappend libraries($corner) $platform/lib/NLDM/$macro_master.lib
   if {[info exists block_views]} {
-    read_liberty -corner $corner ${block_views}_$corner.lib
+    lappend libraries($corner) ${block_views}_$corner.lib
   }
 }
 
+# A level with test modes is repaired in each of them, one scene a mode and
+# corner, so that shift and capture paths get hold and slew repair too.
+if {[info exists repair_modes]} {
+  foreach file [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
+    read_liberty $file
+  }
+  set scenes {}
+  foreach mode $repair_modes {
+    foreach corner $corners {
+      lappend scenes ${mode}_$corner
+    }
+  }
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file $libraries($corner) {
+      read_liberty -corner $corner $file
+    }
+  }
+  set scenes $corners
+}
+
+# constraints of every repaired mode; once the tree is built, its clocks are propagated
+proc read_constraints {} {
+  if {![info exists ::repair_modes]} {
+    read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built]} {
+      set_propagated_clock [all_clocks]
+    }
+    return
+  }
+  set folder [file dirname $::env(SDC)]
+  foreach mode $::repair_modes {
+    read_sdc -mode $mode [file join $folder $mode.sdc]
+  }
+  if {![info exists ::scenes_defined]} {
+    foreach mode $::repair_modes {
+      foreach corner $::corners {
+        define_scene ${mode}_$corner -mode $mode -liberty $::libraries($corner)
+      }
+    }
+    set ::scenes_defined 1
+  }
+  if {[info exists ::clock_tree_built]} {
+    foreach mode $::repair_modes {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::repair_modes 0]
+  }
+}
+
+# hold repair, with the level's delay cells where it frees them
+proc repair_hold {margin} {
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
+  }
+}
+
+# Nets behind the test ports are constant in every mode, so no repair sees
+# their slew, which sign-off still reads. One design repair runs with the
+# ports' case analysis taken off.
+proc repair_constant_nets {} {
+  if {![info exists ::repair_modes]} {
+    return
+  }
+  foreach mode $::repair_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::test_ports]
+  }
+  set_mode [lindex $::repair_modes 0]
+  estimate_parasitics -placement
+  repair_design
+  read_constraints
+}
+
 proc report_corners {stage} {
-  foreach corner $::corners {
+  foreach corner $::scenes {
     foreach {side check} {max setup min hold} {
       puts [format "%s %s %s: worst slack %.1f tns %.1f ps" $stage $corner $check \
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]] \

@@ -1,13 +1,41 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $results/place.odb
-read_sdc $::env(SDC)
+read_constraints
 source $platform/setRC.tcl
 # The platform prices clock wires at 51 ohm/um, and the trunks run on M5 at 19.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# scan clock nets
+# Placement repair buffered the scan clocks as data nets, in chains of small
+# cells that took 900 ps across the die. Those buffers are taken out, so that
+# the tree builder drives each scan clock as a clock.
+proc port_net_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      lappend found {*}[port_net_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+if {[info exists repair_modes]} {
+  set scan_clock_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $scan_clock [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend scan_clock_buffers {*}[port_net_buffers [$bterm getNet]]
+    }
+  }
+  puts "scan clock buffers taken out: [llength $scan_clock_buffers]"
+  if {[llength $scan_clock_buffers]} {
+    remove_buffers {*}$scan_clock_buffers
+  }
+}
 
 # clock trees
 # One tree for each root clock mux output, so the shift clocks share the
@@ -22,25 +50,60 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 estimate_parasitics -placement
 report_corners tree
 
+# shift clock delays
+# Delay cells at a scan clock port hold back its whole group. Each port gets
+# cells until its loads see the delay asked for at the slow corner in shift.
+proc scan_clock_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+if {[info exists scan_clock_delays]} {
+  set_mode shift
+  foreach {port target} $scan_clock_delays {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads [get_pins [$iterm getName]]
+    }
+    set before [scan_clock_arrival $loads]
+    set cells 0
+    while {[scan_clock_arrival $loads] - $before < $target} {
+      set cell [insert_buffer -buffer_cell $scan_delay_cell -net [[$block findBTerm $port] getNet] \
+        -buffer_name "scan_delay_${cells}_" -net_name "scan_delay_${cells}_"]
+      set_dont_touch $cell
+      incr cells
+      estimate_parasitics -placement
+      if {$cells > 40} {
+        error "$port: 40 delay cells give less than $target ps"
+      }
+    }
+    puts [format "scan clock delay %s: %d cells, %.1f ps at its loads" $port $cells [expr {[scan_clock_arrival $loads] - $before}]]
+  }
+  set_mode [lindex $repair_modes 0]
+}
+
 # timing repair
+repair_constant_nets
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
 # reports
 estimate_parasitics -placement
 report_corners cts
-foreach corner $corners {
-  report_clock_skew -scenes $corner
-  report_clock_latency -scenes $corner -include_internal_latency
-  report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+foreach scene $scenes {
+  report_clock_skew -scenes $scene
+  report_clock_latency -scenes $scene -include_internal_latency
+  report_checks -path_delay max -scenes $scene -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes $scene -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_pin_slew

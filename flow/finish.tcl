@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $results/route.odb
+read_db $results/[expr {[info exists eco_hold_margin] ? "eco" : "route"}].odb
 set block [ord::get_db_block]
 
 # fill
@@ -26,17 +26,20 @@ foreach name {SS TT FF} {
 
 # timing on extracted wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $results/${top}_$corner.spef
+read_constraints
+if {[info exists repair_modes]} {
+  read_spef $results/${top}_SS.spef
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $results/${top}_$corner.spef
+  }
 }
 report_corners final
-foreach corner $corners {
-  report_clock_skew -scenes $corner
-  report_clock_latency -scenes $corner -include_internal_latency
-  report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+foreach scene $scenes {
+  report_clock_skew -scenes $scene
+  report_clock_latency -scenes $scene -include_internal_latency
+  report_checks -path_delay max -scenes $scene -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes $scene -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_pin_slew

@@ -56,5 +56,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(arguments.out)
+# Without time stamps a rebuild of the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.out, options)
 print(f"wrote {arguments.out}: {len(list(top.each_inst()))} instances in {arguments.top}")

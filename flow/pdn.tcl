@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # upper layers and bumps
 if {$level eq "kapiti_rde"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $pdn_m7_pitch -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $bump_offset_y
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $bump_offset_x
+  add_pdn_stripe -grid core -layer M8 -width $pdn_upper_width -spacing [expr {$pdn_m8_pitch / 2 - $pdn_upper_width}] \
+    -pitch $pdn_m8_pitch -offset $bump_offset_y
+  add_pdn_stripe -grid core -layer M9 -width $pdn_upper_width -spacing [expr {$bump_pitch / 2 - $pdn_upper_width}] \
+    -pitch $bump_pitch -offset $bump_offset_x
   # pdngen's default cut arrays break V6 and V8 spacing
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}

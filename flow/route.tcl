@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -24,7 +23,7 @@ report_corners groute
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -167,14 +167,26 @@ if {$level eq "kapiti_rde"} {
   foreach {net voltage} [list VDD $supply VSS 0] {
     set columns [strap_centres $net M9]
     set rows [strap_centres $net M8]
+    # M8 may stand a whole fraction of the bump pitch apart: the bumps sit on
+    # every such strap from the first.
+    if {[llength $rows] >= 2} {
+      set step [expr {round($pitch * $units / double([lindex $rows 1] - [lindex $rows 0]))}]
+      if {$step >= 1} {
+        set kept {}
+        for {set index 0} {$index < [llength $rows]} {incr index $step} {
+          lappend kept [lindex $rows $index]
+        }
+        set rows $kept
+      }
+    }
     foreach centres [list $columns $rows] layer {M9 M8} {
       if {[llength $centres] < 2} {
-        puts "FAIL $check $level $workload: $net has [llength $centres] $layer straps"
+        puts "FAIL $check $level $workload: $net has [llength $centres] $layer straps under bumps"
         exit 1
       }
       foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
         if {abs(($b - $a) / double($units) - $pitch) > 0.01} {
-          puts "FAIL $check $level $workload: $net straps on $layer stand [expr {($b - $a) / double($units)}] um apart, not $pitch"
+          puts "FAIL $check $level $workload: $net straps on $layer under bumps stand [expr {($b - $a) / double($units)}] um apart, not $pitch"
           exit 1
         }
       }
