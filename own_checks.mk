@@ -53,13 +53,13 @@ check-shift-edges:
 # Power is taken at the typical corner (0.7 V). In shift every flop toggles in
 # every cycle of its 250 MHz clock and the SRAM clocks are gated off, which
 # leaves the 0.5 mW an SRAM. The functional workload needs the activity file
-# of the testbench's workload run on the final netlist (FUNC_ACTIVITY); without
-# it the map is drawn with every flop at FUNC_ESTIMATE toggles a cycle and the
-# check fails.
+# of the testbench's workload run on the final netlist (FUNC_ACTIVITY), which
+# sim-activity writes by default; without it the map is drawn with every flop at
+# FUNC_ESTIMATE toggles a cycle and the check fails.
 SUPPLY_V ?= 0.7
 BUMP_PITCH_UM ?= 50
 BUMP_SIZE_UM ?= 16
-FUNC_ACTIVITY ?=
+FUNC_ACTIVITY ?= $(SIM_ACTIVITY)
 FUNC_ESTIMATE ?= 0.2
 FUNC_SCOPE_kapiti_port ?= kapiti_tb/dut/u_port0
 FUNC_SCOPE_kapiti_rde ?= kapiti_tb/dut
@@ -93,6 +93,7 @@ own_ir_level = rm -f $(own_ir_out)/$(1).$(2).*; \
     VDD=$(own_ir_out)/$(1).$(2).VDD.voltage.csv VSS=$(own_ir_out)/$(1).$(2).VSS.voltage.csv
 
 check-ir: check-ir-shift check-ir-func
+check-ir-func: $(if $(and $(FUNC_ACTIVITY),$(filter $(SIM_ACTIVITY),$(FUNC_ACTIVITY))),sim-activity)
 
 # The partition runs first, since each copy of it draws its own run's power at the top.
 check-ir-shift check-ir-func: check-ir-%:

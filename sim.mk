@@ -80,5 +80,42 @@ sim-mbist-fault:
 	! SIM_SRAM_MODEL=$(SIM_BUILD)/faults/fakeram_stuck.sv scripts/sim_run.sh mbist $(SIM_BUILD)/faults/mbist kapiti_rde $(SIM_RDE_NETLISTS)
 	grep "MBIST FAIL: mbist_fail is 1" $(SIM_BUILD)/faults/mbist/sim.log
 
+# Switching activity of the workload window, for the functional drop map. The
+# whole bench must pass on the netlists first, and every pin of each level must
+# then find its activity in the file. The run is repeated on every call, since
+# the netlists are not prerequisites that make may rebuild.
+SIM_ACTIVITY ?= $(SIM_BUILD)/activity/workload.saif
+SIM_ACTIVITY_PLUSARGS ?= +test=workload
+SIM_ACTIVITY_THREADS ?= 4
+SIM_ACTIVITY_SCOPE_kapiti_port ?= kapiti_tb/dut/u_port0
+SIM_ACTIVITY_SCOPE_kapiti_rde ?= kapiti_tb/dut
+sim_layout = $(or $(LAYOUT_BUILD),build)
+sim_activity_bad := $(dir $(SIM_ACTIVITY))bad
+
+# $(1) level, $(2) activity file, $(3) log
+sim_activity_pins = env LEVEL=$(1) PLATFORM_DIR=$(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7) \
+  DEF=$(sim_layout)/$(1)/final.def PORT_LEF=$(sim_layout)/kapiti_port/kapiti_port.lef \
+  PORT_LIB=$(sim_layout)/kapiti_port/kapiti_port_TT.lib SAIF=$(2) SCOPE=$(SIM_ACTIVITY_SCOPE_$(1)) \
+  timeout 1800 openroad -no_init -no_splash -exit -threads 1 scripts/check_activity.tcl > $(3) 2>&1; \
+  status=$$?; grep -E '^(FAIL|activity) ' $(3); [ $$status -eq 0 ] && ! grep -q '^FAIL' $(3)
+
+.PHONY: sim-activity sim-activity-fails
+
+sim-activity:
+	SIM_THREADS=$(SIM_ACTIVITY_THREADS) SIM_ACTIVITY_PLUSARGS='$(SIM_ACTIVITY_PLUSARGS)' \
+	  scripts/sim_activity.sh $(SIM_ACTIVITY) $(SIM_RDE_NETLISTS)
+	$(call sim_activity_pins,kapiti_port,$(SIM_ACTIVITY),$(dir $(SIM_ACTIVITY))kapiti_port.pins.log)
+	$(call sim_activity_pins,kapiti_rde,$(SIM_ACTIVITY),$(dir $(SIM_ACTIVITY))kapiti_rde.pins.log)
+
+# the first cell of the partition's scope renamed, which leaves its pins without activity
+sim-activity-fails:
+	@rm -rf $(sim_activity_bad); mkdir -p $(sim_activity_bad)
+	awk '/^\(INSTANCE u_port0$$/ { inside = 1; print; next } \
+	  inside && !done && /^\(INSTANCE / { print "(INSTANCE no_such_cell"; done = 1; next } { print }' \
+	  $(SIM_ACTIVITY) > $(sim_activity_bad)/renamed.saif
+	grep -q '^(INSTANCE no_such_cell$$' $(sim_activity_bad)/renamed.saif
+	! ( $(call sim_activity_pins,kapiti_port,$(sim_activity_bad)/renamed.saif,$(sim_activity_bad)/check.log) )
+	grep '^FAIL activity kapiti_port: [1-9][0-9]* of [0-9]* pins without activity' $(sim_activity_bad)/check.log
+
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)
