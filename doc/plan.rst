@@ -164,9 +164,14 @@ page read, data register                        14            16
 output register                                 15            17
 ==============================================  ============  ============
 
-The specification's limit is 20 cycles, which leaves three cycles at the
-outer ports for stages that timing closure may add. A duplicated packet waits
-for its last segment and is outside this figure.
+Egress starts a packet no earlier than 12 cycles after its first segment is
+linked, which brings both kinds of port to 18 cycles. The three cycles that
+the inner ports wait (one at the outer ports) absorb the decision delay of
+bank contention: four ports on one bank are granted over six cycles, and a
+decision later than every one before it would otherwise cost an output cycle
+that a saturated input never gives back. The specification's limit is 20
+cycles, which leaves two for stages that timing closure may add. A duplicated
+packet waits for its last segment and is outside this figure.
 
 Sizes and margins
 -----------------

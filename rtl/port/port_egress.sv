@@ -15,6 +15,10 @@ module port_egress (
   input  logic         load_dup,
   input  logic [15:0]  load_seq,
 
+  input  logic         link_valid,
+  input  logic         link_first,
+  input  logic [5:0]   link_desc,
+
   input  logic [5:0]   linked_desc,
   input  logic [8:0]   linked_count,
   input  logic         linked_complete,
@@ -44,6 +48,14 @@ module port_egress (
   localparam int SLOTS = 4;
   localparam int BEHIND = SLOTS - 1;
 
+  // A packet starts no earlier than this many cycles after its first segment
+  // is linked, 3 cycles after an uncontended decision on the inner ports and 1
+  // on the outer ones. A decision that bank contention delays by up to that
+  // margin then costs no output cycle, which a saturated input would never
+  // let egress make up.
+  localparam int START_CYCLES = 12;
+  localparam int START_STAGES = START_CYCLES - 1;
+
   logic         active;
   logic [5:0]   desc;
   logic [8:0]   page;
@@ -68,6 +80,10 @@ module port_egress (
   logic         load;
   logic [2:0]   slots_used;
   logic         take;
+
+  logic [63:0]  young;
+  logic         start_valid [START_STAGES];
+  logic [5:0]   start_desc [START_STAGES];
 
   logic         stage1_valid;
   logic         stage1_last;
@@ -112,8 +128,41 @@ module port_egress (
   assign advance = (read_issue && !last_segment && successor) || (parked && successor);
   assign replay = read_issue && last_segment && dup && !copy;
   assign finish = read_issue && last_segment && !replay;
-  assign load = head_valid && (!active || finish);
+  assign load = head_valid && !young[head_desc] && (!active || finish);
   assign pop = load;
+
+  // packets linked too recently to start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 0; stage < START_STAGES; stage++) begin
+        start_valid[stage] <= 1'b0;
+      end
+    end else begin
+      start_valid[0] <= link_valid && link_first;
+      for (int stage = 1; stage < START_STAGES; stage++) begin
+        start_valid[stage] <= start_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_desc[0] <= link_desc;
+    for (int stage = 1; stage < START_STAGES; stage++) begin
+      start_desc[stage] <= start_desc[stage - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 64; entry++) begin
+      if (rst) begin
+        young[entry] <= 1'b0;
+      end else if (link_valid && link_first && link_desc == 6'(entry)) begin
+        young[entry] <= 1'b1;
+      end else if (start_valid[START_STAGES - 1] && start_desc[START_STAGES - 1] == 6'(entry)) begin
+        young[entry] <= 1'b0;
+      end
+    end
+  end
 
   // packet state
   always_ff @(posedge clk) begin
