@@ -28,7 +28,7 @@ MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7
   --empty fakeram_256x64
 
 .PHONY: backend backend-port backend-rde
-.SECONDARY: $(foreach level,$(backend_port) $(backend_rde),$(foreach stage,cts route,$(level)/$(stage).odb)) $(backend_rde)/eco.odb
+.SECONDARY: $(foreach level,$(backend_port) $(backend_rde),$(foreach stage,cts route eco,$(level)/$(stage).odb))
 
 backend: backend-port backend-rde
 
@@ -44,14 +44,12 @@ $(LAYOUT_BUILD)/%/cts.odb: $(LAYOUT_BUILD)/%/place.odb flow/cts.tcl $(call backe
 $(LAYOUT_BUILD)/%/route.odb: $(LAYOUT_BUILD)/%/cts.odb flow/route.tcl $(call backend_scripts,%)
 	$(call backend_run,flow/route.tcl,$*,route)
 
-$(LAYOUT_BUILD)/%/final.odb $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.v: $(LAYOUT_BUILD)/%/route.odb flow/finish.tcl $(call backend_scripts,%)
+# The routed layout is repaired on its own extraction before fill.
+$(LAYOUT_BUILD)/%/eco.odb: $(LAYOUT_BUILD)/%/route.odb flow/eco.tcl $(call backend_scripts,%)
+	$(call backend_run,flow/eco.tcl,$*,eco)
+
+$(LAYOUT_BUILD)/%/final.odb $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.v: $(LAYOUT_BUILD)/%/eco.odb flow/finish.tcl $(call backend_scripts,%)
 	$(call backend_run,flow/finish.tcl,$*,finish)
-
-# The top's routed layout is repaired on its own extraction before fill.
-$(backend_rde)/eco.odb: $(backend_rde)/route.odb flow/eco.tcl $(call backend_scripts,kapiti_rde)
-	$(call backend_run,flow/eco.tcl,kapiti_rde,eco)
-
-$(backend_rde)/final.odb: $(backend_rde)/eco.odb
 
 # The top times and balances its tree with the routed partition's views.
 $(backend_rde)/cts.odb: $(backend_port)/kapiti_port.lef $(backend_port)/kapiti_port_SS.lib $(backend_port)/kapiti_port_FF.lib

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $results/[expr {[info exists eco_hold_margin] ? "eco" : "route"}].odb
+read_db $results/eco.odb
 set block [ord::get_db_block]
 
 # fill

@@ -41,6 +41,11 @@ set pin_sides [list \
   [list south 0 1e6] $pins_south \
   [list east 0 1e6] [concat $pins_east_north $pins_east_south]]
 
+# routed repair
+# Flat timing reads hold inside the partition 4 to 6 ps worse than the
+# partition alone, so the routed layout keeps 10 ps.
+set eco_hold_margin 10
+
 # routing and rows
 set min_layer M2
 set max_layer M6
