@@ -54,41 +54,6 @@ read_constraints
 estimate_parasitics -placement
 report_corners tree
 
-# shift clock delays
-# Delay cells at a scan clock port hold back its whole group. Each port gets
-# cells until its loads see the delay asked for at the slow corner in shift.
-proc scan_clock_arrival {pins} {
-  set latest 0.0
-  foreach pin $pins {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-if {[info exists scan_clock_delays]} {
-  set_mode shift
-  foreach {port target} $scan_clock_delays {
-    set net [[$block findBTerm $port] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      lappend loads [get_pins [$iterm getName]]
-    }
-    set before [scan_clock_arrival $loads]
-    set cells 0
-    while {[scan_clock_arrival $loads] - $before < $target} {
-      set cell [insert_buffer -buffer_cell $scan_delay_cell -net [[$block findBTerm $port] getNet] \
-        -buffer_name "scan_delay_${cells}_" -net_name "scan_delay_${cells}_"]
-      set_dont_touch $cell
-      incr cells
-      estimate_parasitics -placement
-      if {$cells > 40} {
-        error "$port: 40 delay cells give less than $target ps"
-      }
-    }
-    puts [format "scan clock delay %s: %d cells, %.1f ps at its loads" $port $cells [expr {[scan_clock_arrival $loads] - $before}]]
-  }
-  set_mode [lindex $repair_modes 0]
-}
-
 # timing repair
 repair_constant_nets
 repair_timing -setup

@@ -50,15 +50,6 @@ set repair_modes {func shift capture}
 set test_ports {test_mode scan_en mbist_en}
 set eco_hold_margin 5
 
-# In shift the functional paths from partition 3 into the top's flops, and
-# from these into partition 1, have only the 800 ps between neighbouring edges.
-# Shift never samples them, but the first layout with scan clock trees missed
-# the first by 156 ps at SS and met the second by 140 ps. Holding back the
-# top's scan clock by 250 ps and partition 1's by 200 ps meets both and keeps
-# every pair of groups over 300 ps apart.
-set scan_clock_delays {{scan_clk[4]} 250 {scan_clk[1]} 200}
-set scan_delay_cell HB1xp67_ASAP7_75t_R
-
 # Repair in three modes put 4,000 buffers (10% of the cell area) on hold,
 # most of them on scan paths between flops whose clocks the tree balances
 # against the partitions. The kit's delay cells, which the platform bars,
@@ -81,14 +72,16 @@ set corridor_patterns {u_corridor_p0* u_corridor_p3*}
 # over M9 straps (vertical) and M8 straps (horizontal) of the same pitch.
 # With 1.6 um straps and M7 every 10.8 um, the first whole sign-off read 2.1%
 # of drop, 1.7% of it between the straps and the partitions' M6 pins: each
-# M9 and M8 crossing fed about 6 mA of a partition. The straps are now 2 um
-# wide (the widest that M8 and M9 take), M8 stands twice as dense, so that a
-# bump's M9 strap meets twice the M8 straps, and so does M7.
+# M9 and M8 crossing fed about 6 mA of a partition. M8 and M9 are now 2 um
+# wide (the widest they take), M8 stands every 12.5 um and M7 every 2.7 um
+# (0.544 um, its widest). M9 stays at the bump pitch. M7 carries little
+# signal wiring here. In continuous shift the drop fell from 3.0% to 1.6%
+# with M8 at 25 um and M7 at 5.4 um, and to 1.2% with these.
 set pdn_pin_layer M9
 set pdn_m5_pitch 2.7
 set pdn_m6_pitch 5.4
-set pdn_m7_pitch 5.4
-set pdn_m8_pitch 25.0
+set pdn_m7_pitch 2.7
+set pdn_m8_pitch 12.5
 set pdn_upper_width 2.0
 set bump_pitch 50.0
 set bump_offset_x 12.5

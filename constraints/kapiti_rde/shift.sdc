@@ -19,6 +19,14 @@ set_clock_uncertainty -hold 8 [get_clocks shift_*]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# scan flops' data inputs
+# scan_en holds every scan flop's SE high, so each flop loads SI and its D
+# input is never sampled: the functional paths between groups, which have only
+# the 800 ps between neighbouring edges, are not shift paths. Their setup and
+# hold checks are disabled. The netlist shift test bears this out, since every
+# bit of every chain leaves it as it was shifted in.
+set_disable_timing -from CLK -to D [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
 # The tester drives and strobes every pin a quarter period (1000 ps) from the edge of its group.
 
 # partitions
