@@ -22,6 +22,8 @@ placement-gated         ``0395835``  top        detailed placement   0        0 
 corridor-12um           work tree    top        global route         -65      -133      +15   1,249     --   3,385
 routed-first-pass       ``d1062f9``  partition  fill, GDS            +43.5    0         +12.7 1         0    7,783
 routed-first-pass       ``d1062f9``  top        fill, GDS            +71.0    0         +12.2 67        0    3,410
+routed-second-pass      ``f7c166c``  partition  fill, GDS            +17.4    0         +15.4 5         0    7,998
+routed-second-pass      ``828e309``  top        fill, GDS            +39.9    0         +14.7 55        0    3,320
 ======================  ===========  =========  ===================  =======  ========  ====  ========  ===  ==============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -41,3 +43,6 @@ Records:
   project's own checks.
 - ``signoff-record.rst``: the partition's SIGNOFF PASS with the SRAMs'
   specified power.
+- ``signoff-second-pass.rst``: repair in the test modes, the scan clock
+  trees, the shift data checks, the upper grid and the egress start, and the
+  second whole sign-off of both levels.

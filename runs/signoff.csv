@@ -1,20 +1,20 @@
 name,figure,value
 kapiti_port,bench_decision_cycles,3.854
-kapiti_port,bench_latency_cycles,17
+kapiti_port,bench_latency_cycles,18
 kapiti_port,bench_mbist_cycles,2567
-kapiti_port,bench_segment_cycles,1.001
+kapiti_port,bench_segment_cycles,1
 kapiti_port,bench_workload_from_ns,3485
 kapiti_port,bench_workload_to_ns,7836
-kapiti_port,cell_area_um2,7783.07
-kapiti_port,core_area_um2,23845.3
-kapiti_port,die_area_um2,24518.9
-kapiti_port,excepted_endpoints,4764
+kapiti_port,cell_area_um2,7998.17
+kapiti_port,core_area_um2,23981.7
+kapiti_port,die_area_um2,24657.2
+kapiti_port,excepted_endpoints,5056
 kapiti_port,exceptions,16
-kapiti_port,hold_slack_ns,0.009546
+kapiti_port,hold_slack_ns,0.014575
 kapiti_port,max_delays_ns,22.816
 kapiti_port,period_ns,1.176
-kapiti_port,power_mw,42.9528
-kapiti_port,setup_slack_ns,0.048016
-kapiti_port,synth_cells,35538
-kapiti_port,timed_endpoints,107172
-kapiti_port,wire_length_um,340672
+kapiti_port,power_mw,43.3077
+kapiti_port,setup_slack_ns,0.023727
+kapiti_port,synth_cells,35927
+kapiti_port,timed_endpoints,108296
+kapiti_port,wire_length_um,339405
