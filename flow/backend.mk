@@ -64,6 +64,39 @@ $(backend_port)/kapiti_port_TT.lib: $(backend_port)/final.odb flow/views.tcl flo
 $(backend_port)/kapiti_port_FF.lib: $(backend_port)/final.odb flow/views.tcl flow/common.tcl
 	$(call backend_run,flow/views.tcl,kapiti_port,views_FF,CORNER=FF)
 
+# hand-off: the top's views, one corner a session, and an SDC for each mode
+HANDOFF ?= $(LAYOUT_BUILD)/handoff
+handoff_modes := func shift capture mbist
+handoff_corners := SS TT FF
+
+$(backend_rde)/kapiti_rde.lef $(backend_rde)/kapiti_rde_SS.lib &: $(backend_rde)/final.odb $(backend_port)/kapiti_port_SS.lib \
+  flow/views.tcl flow/common.tcl
+	$(call backend_run,flow/views.tcl,kapiti_rde,views_SS,CORNER=SS)
+
+$(backend_rde)/kapiti_rde_TT.lib: $(backend_rde)/final.odb $(backend_port)/kapiti_port_TT.lib flow/views.tcl flow/common.tcl
+	$(call backend_run,flow/views.tcl,kapiti_rde,views_TT,CORNER=TT)
+
+$(backend_rde)/kapiti_rde_FF.lib: $(backend_rde)/final.odb $(backend_port)/kapiti_port_FF.lib flow/views.tcl flow/common.tcl
+	$(call backend_run,flow/views.tcl,kapiti_rde,views_FF,CORNER=FF)
+
+$(backend_rde)/kapiti_rde_%.sdc: $(backend_rde)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_rde/*.sdc)
+	$(call backend_run,flow/handoff_sdc.tcl,kapiti_rde,sdc_$*,MODE=$* OUT=$@)
+
+.PHONY: handoff
+handoff: backend $(backend_rde)/kapiti_rde.lef $(foreach corner,$(handoff_corners),$(backend_rde)/kapiti_rde_$(corner).lib) \
+  $(foreach mode,$(handoff_modes),$(backend_rde)/kapiti_rde_$(mode).sdc)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/kapiti_port
+	cp $(backend_rde)/final.gds $(HANDOFF)/kapiti_rde.gds
+	cp $(backend_rde)/final.v $(HANDOFF)/kapiti_rde.v
+	cp $(backend_rde)/kapiti_rde.lef $(foreach corner,$(handoff_corners),$(backend_rde)/kapiti_rde_$(corner).lib \
+	  $(backend_rde)/kapiti_rde_$(corner).spef) $(foreach mode,$(handoff_modes),$(backend_rde)/kapiti_rde_$(mode).sdc) $(HANDOFF)/
+	cp $(backend_port)/final.v $(HANDOFF)/kapiti_port/kapiti_port.v
+	cp $(backend_port)/kapiti_port.lef $(foreach corner,$(handoff_corners),$(backend_port)/kapiti_port_$(corner).lib \
+	  $(backend_port)/kapiti_port_$(corner).spef) $(HANDOFF)/kapiti_port/
+	cd $(HANDOFF) && find . -type f | sort > contents.txt
+	@echo "hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/contents.txt) files"
+
 # layouts
 $(backend_port)/final.gds: $(backend_port)/final.def flow/merge_gds.py
 	$(MERGE_GDS) --def $< --top kapiti_port --out $@ > $(backend_port)/gds.log 2>&1 || { tail -20 $(backend_port)/gds.log; exit 1; }
