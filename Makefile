@@ -65,7 +65,7 @@ design-check:
 
 # whole sign-off of each level, the partition first since the top reads its
 # views, then the project's own checks of what the sign-off does not measure
-signoff: synth backend
+signoff: synth backend handoff
 	signoff run signoff/kapiti_port.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/kapiti_rde.toml -j $(SIGNOFF_CORES)
 	$(MAKE) -k sim-netlist own-checks
