@@ -134,5 +134,9 @@ The functional map draws on the workload's gate-level activity
 (``sim-activity``): every pin of both levels found its activity, and the
 partition drew 43.16 mW with 4 mW per SRAM, the top 208.95 mW. The
 partition's functional drop (0.151%) is well below the 0.410% that the same
-check read on the partition of ``d1062f9``; the SRAMs' specified power may
-not reach the grid in the analysis, which was not looked into further.
+check read on the partition of ``d1062f9``. The SRAMs' power does reach the
+grid: with 100 mW an SRAM, the check's bad input, the partition's shift drop
+is 3.77%. The cause of the change was not looked into.
+
+Every own check failed again on its bad input on these layouts
+(``make sim-faults own-checks-fail sim-activity-fails``).
