@@ -74,8 +74,36 @@ moved from +48.0 to +23.7 ps with the new egress logic.
 Top
 ---
 
-``signoff run signoff/kapiti_rde.toml --record``, 4 cores: see the end of
-this record.
+``signoff run signoff/kapiti_rde.toml --record``, 5 cores, 53 minutes, on the
+routed layout of ``828e309`` with the partition's passing run above:
+
+.. code-block:: text
+
+   PASS  crossings    14 of 14 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        81 of 81 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+           note: paths through the arcs disabled at constraints/kapiti_rde/shift.sdc:28 are not timed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 20 (all): rtl/common/kapiti_reset_sync.sv:11: u_port2.u_reset_sync.stage is never reset
+           note: survivor 23 (all): rtl/common/kapiti_clock_mux.sv:11: u_core_clock_mux.select stuck at 0 ...
+           note: survivor 92 (control): rtl/port/port_held.sv:139: ... stuck at 1, in the logic of u_port2.u_held.decide_grant
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 306 of the die's 1530 windows; --seed draws others
+           note: 520402 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kapiti_rde: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+
+Setup slack is +51.2 ps at SS and hold +14.4 ps at FF in every mode. The IR
+drop is 1.483% against 1.9%, with 207.8 mW, the partitions drawing their own
+run's power. The three surviving mutants are those of ``mutant-build.rst``
+(there numbered 21, 24 and 92). The DRC deck ran on a fifth of the die's
+windows, and the SRAMs are black boxes, so DRC and LVS do not cover their
+insides.
 
 Before and after
 ----------------
@@ -88,7 +116,7 @@ partition IR drop       0.406%               0.151%
 top hold, shift         -61.5 ps             +14.4 ps (FF)
 top hold, capture FF    -7.2 ps              +14.4 ps
 top slew misses         10                   0
-top IR drop             2.13%                0.50%
+top IR drop             2.13%                1.48%
 flat shift, SS          -512.5 / -58.3 ps    +1,789.3 / +38.7 ps
 flat capture, FF        +2,318.7 / -6.1 ps   +2,305.8 / +14.7 ps
 shift edges, SS         170 ps               588 ps
@@ -99,11 +127,10 @@ segment_cycles          1.001                1.000
 latency_cycles          17                   18
 ======================  ===================  =====================
 
-The top's slack, slew and IR figures in the right column come from an
-``--only`` run on the top's layout of ``828e309`` (``rde-quick2``: slack,
-electrical, clocks, grid, sdc, constrained, exceptions and IR drop passed;
-the IR item failed only on its stale pending row). The whole run's are
-below.
+The top's figures in the right column come from its whole run. An earlier
+``--only`` run of the same layout had read 0.50% of IR drop, with the
+partitions at their Liberty views' power; the whole run reads the
+partitions' power from their own sign-off.
 
 Own checks
 ----------
