@@ -33,13 +33,13 @@ R6     Traffic arriving as ``mbist_en`` rose was   medium    Stream readies and 
        tables kept March patterns                            through a core reset, which clears the tables    resumed after ``rst_n``
 R7     ``scan_en`` switching the clock muxes       medium    ``scan_en`` and ``test_mode`` change only while  shift simulation through every chain of
        mid-pulse gave extra shift edges                      every clock is low; shift constraints use the    the final netlists, across both
-                                                             tester's pulses                                  ``scan_en`` edges (not yet run)
+                                                             tester's pulses                                  ``scan_en`` edges: 72 chains pass
 R8     East SRAM pairs faced away from their       high      The west column of each pair is mirrored, the    floorplan check in CI: each macro's pin
        channel                                               east column is not                               edge faces its pair's channel
-R9     Shift offsets in west-to-east order left    medium    Offsets 0, 0.8, 1.6, 2.4 and 3.2 ns for p0, p2,  shift edge check at SS and FF (not yet
-       260 ps between two groups' edges                      p3, top and p1                                   run, needs clock trees)
-R10    SRAM clocks running in shift drew about     medium    Each SRAM wrapper gates the SRAM clock off       shift power run on the final netlist
-       0.8 mW per SRAM                                       while ``test_mode`` and ``scan_en`` are high     (not yet run)
+R9     Shift offsets in west-to-east order left    medium    Offsets 0, 0.8, 1.6, 2.4 and 3.2 ns for p0, p2,  shift edge check at SS and FF: 588 and
+       260 ps between two groups' edges                      p3, top and p1                                   657 ps apart on the final layouts
+R10    SRAM clocks running in shift drew about     medium    Each SRAM wrapper gates the SRAM clock off       shift IR drop on the final layouts at
+       0.8 mW per SRAM                                       while ``test_mode`` and ``scan_en`` are high     0.5 mW an SRAM: 0.32% and 1.18%
 S1     Egress freed the newest page while its      high      A page is freed only once egress holds its       ``order``: slow input, ``out_tready``
        successor was unknown; a stalled output               successor pointer, or when it is the packet's    low for several cycles after egress
        let ingress take it again for the same                last page                                        catches up, every segment out intact
