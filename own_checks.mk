@@ -24,7 +24,8 @@ HOLD_BUFFER_LIMIT_PCT := 10
 EDGE_LIMIT_PS := 300
 
 .PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func \
-  own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails
+  own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
+  check-ir-bumps-fails
 
 own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir
 
@@ -107,7 +108,8 @@ check-ir-shift check-ir-func: check-ir-%:
 # made from the partition's final layout and the committed constraints.
 own_bad := $(OWN_CHECKS_OUT)/bad
 
-own-checks-fail: check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails
+own-checks-fail: check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
+  check-ir-bumps-fails
 
 # every RVT cell of the partition turned SLVT
 check-slvt-fails:
@@ -160,6 +162,13 @@ check-ir-fails:
 	  VSS=$(own_bad)/ir/kapiti_port.shift.VSS.voltage.csv > $(own_bad)/ir/check.log 2>&1
 	cat $(own_bad)/ir/check.log
 	grep '^FAIL ir-drop kapiti_port shift: worst' $(own_bad)/ir/check.log
+
+# the top with bumps 30 um apart, which its M9 and M8 straps don't fit
+check-ir-bumps-fails:
+	@rm -rf $(own_bad)/bumps; mkdir -p $(own_bad)/bumps
+	! env $(call own_ir_env,kapiti_rde,shift) BUMP_PITCH_UM=30 OUT=$(own_bad)/bumps timeout $(SESSION_SECONDS) $(OPENROAD) \
+	  scripts/check_ir.tcl > $(own_bad)/bumps/check.log 2>&1
+	grep '^FAIL ir-drop kapiti_rde shift: VDD straps on M[89] under bumps stand' $(own_bad)/bumps/check.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(own_checks_default_goal)

@@ -84,8 +84,9 @@ Noticed and not settled:
   0.410% to 0.151% between two layouts of the same grid. The SRAMs' power
   does reach the grid (at 100 mW an SRAM the shift drop is 3.77%), and the
   cause of the change was not looked into.
-- The top's IR check picks its bump rows on every fourth M8 strap; that
-  choice has not been seen to fail on a bad input.
+- The top's IR check takes its bump rows on every fourth M8 strap. Its
+  strap check fails on bumps 30 um apart (at M9, `check-ir-bumps-fails`),
+  but the choice of M8 rows itself has not been seen to fail.
 
 ## Layout of the repository
 
