@@ -30,3 +30,9 @@ name = ["capture"]
 modes = ["capture"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.120]
+
+# outline at RTL freeze: standard cells at their scan twins' area and the
+# eight SRAMs over 53% utilization, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 24700

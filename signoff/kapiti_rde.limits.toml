@@ -71,3 +71,9 @@ max = 5.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline at RTL freeze: four partitions at 53% utilization, channels of at
+# most 12 um, the centre region, the south corridor and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 146800
