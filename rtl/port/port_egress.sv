@@ -49,11 +49,11 @@ module port_egress (
   localparam int BEHIND = SLOTS - 1;
 
   // A packet starts no earlier than this many cycles after its first segment
-  // is linked, 3 cycles after an uncontended decision on the inner ports and 1
+  // is linked, 5 cycles after an uncontended decision on the inner ports and 3
   // on the outer ones. A decision that bank contention delays by up to that
   // margin then costs no output cycle, which a saturated input would never
   // let egress make up.
-  localparam int START_CYCLES = 12;
+  localparam int START_CYCLES = 14;
   localparam int START_STAGES = START_CYCLES - 1;
 
   logic         active;

@@ -22,6 +22,16 @@ module top_bank_arbiter (
   logic [3:0][4:0] winner;
   logic [3:0][4:0] above;
   logic [3:0][4:1] priority_mask;
+  logic [4:0][1:0] waited;
+  logic [4:0][2:0] urgency;
+  logic [4:0][4:0] more_urgent;
+  logic [3:0][4:0] eligible;
+
+  // The outer ports' decisions take two cycles more to go round, so their
+  // egress start has two cycles less to absorb a lost grant. A request's
+  // urgency is the cycles it has waited plus that difference, and a bank
+  // grants among its most urgent requests first.
+  localparam logic [4:0] OUTER = 5'b01001;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -32,7 +42,18 @@ module top_bank_arbiter (
     valid[4] = table_valid;
   end
 
-  // round robin per bank, starting after the last winner
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      urgency[i] = 3'(waited[i]) + (OUTER[i] ? 3'd2 : 3'd0);
+    end
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        more_urgent[i][j] = urgency[j] > urgency[i];
+      end
+    end
+  end
+
+  // most urgent first, then round robin per bank, starting after the last winner
   always_comb begin
     pop = '0;
     table_grant = 1'b0;
@@ -40,11 +61,14 @@ module top_bank_arbiter (
       for (int i = 0; i < 5; i++) begin
         request[b][i] = valid[i] && (flow[i][1:0] == 2'(b));
       end
-      masked[b] = request[b] & {priority_mask[b], 1'b0};
+      for (int i = 0; i < 5; i++) begin
+        eligible[b][i] = request[b][i] && ((request[b] & more_urgent[i]) == '0);
+      end
+      masked[b] = eligible[b] & {priority_mask[b], 1'b0};
       if (masked[b] != '0) begin
         winner[b] = masked[b] & (~masked[b] + 5'd1);
       end else begin
-        winner[b] = request[b] & (~request[b] + 5'd1);
+        winner[b] = eligible[b] & (~eligible[b] + 5'd1);
       end
       if (!bank_ready[b] || clearing) begin
         winner[b] = '0;
@@ -61,6 +85,17 @@ module top_bank_arbiter (
       end
       pop = pop | winner[b][3:0];
       table_grant = table_grant | winner[b][4];
+    end
+  end
+
+  // cycles each head request has waited, saturating at three
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      if (!rst_n || !valid[i] || (i < 4 ? pop[i] : table_grant)) begin
+        waited[i] <= '0;
+      end else if (waited[i] != 2'd3) begin
+        waited[i] <= waited[i] + 2'd1;
+      end
     end
   end
 
