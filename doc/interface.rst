@@ -228,10 +228,10 @@ Duplicates
 A packet with ``dup`` set, passed or held, is sent twice back to back when it
 reaches the head of the egress queue: first with copy 0, then with copy 1.
 It starts only once its last stored segment has been written, which for a
-cut packet is its 288th segment. A packet without ``dup`` starts 12 cycles
+cut packet is its 288th segment. A packet without ``dup`` starts 14 cycles
 after its first segment is linked into the egress queue, or later if its
 decision or an earlier packet keeps it. The fixed start gives a decision that
-bank contention delays by up to three cycles (one at the outer ports) room
+bank contention delays by up to five cycles (three at the outer ports) room
 to arrive without an idle output cycle, which a saturated input would never
 let egress make up.
 

@@ -120,8 +120,13 @@ Request path
 
 Each port has a queue of four requests, matched by the partition's four
 credits. The bank arbiter grants each bank at most every second cycle, since a
-grant reads the draw state and writes it back. Register accesses to the
-tables are granted by the same arbiter, so they are ordered with decisions. A
+grant reads the draw state and writes it back. Among the requests for one
+bank it grants the most urgent first and breaks ties by round robin. A
+request's urgency is the number of cycles it has waited (saturating at three)
+plus two at the outer ports, whose round trip is two cycles longer, so each
+request is granted in the order of its egress deadline. Register accesses to
+the tables are granted by the same arbiter at no added urgency, so they are
+ordered with decisions. A
 bank's pipeline is: grant and SRAM address register, SRAM read, read data
 register, two stages of draw arithmetic, response register and write-back.
 Every bank has the same fixed latency, and each port's requests are granted
@@ -164,14 +169,17 @@ page read, data register                        14            16
 output register                                 15            17
 ==============================================  ============  ============
 
-Egress starts a packet no earlier than 12 cycles after its first segment is
-linked, which brings both kinds of port to 18 cycles. The three cycles that
-the inner ports wait (one at the outer ports) absorb the decision delay of
-bank contention: four ports on one bank are granted over six cycles, and a
-decision later than every one before it would otherwise cost an output cycle
-that a saturated input never gives back. The specification's limit is 20
-cycles, which leaves two for stages that timing closure may add. A duplicated
-packet waits for its last segment and is outside this figure.
+Egress starts a packet no earlier than 14 cycles after its first segment is
+linked, which brings both kinds of port to 20 cycles, the specification's
+limit. The five cycles that the inner ports wait (three at the outer ports)
+absorb the decision delay of bank contention. A bank grants every second
+cycle, so a request that loses to one other waits two cycles and one that
+loses to two others waits four. With the most urgent request granted first,
+every two- and three-way collision on one bank is absorbed at every port. Four
+ports on one bank in one grant slot need six cycles, and one of them then
+starts a cycle late. A decision later than its start would otherwise cost an
+output cycle that a saturated input never gives back. A duplicated packet
+waits for its last segment and is outside this figure.
 
 Sizes and margins
 -----------------
