@@ -8,6 +8,8 @@ include ci.mk
 
 LEVELS := kapiti_port kapiti_rde
 SIGNOFF_CORES ?= 3
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 # RTL lists come from each level's design file, in the order given there
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -66,8 +68,8 @@ design-check:
 # whole sign-off of each level, the partition first since the top reads its
 # views, then the project's own checks of what the sign-off does not measure
 signoff: synth backend handoff
-	signoff run signoff/kapiti_port.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/kapiti_rde.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kapiti_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/kapiti_rde.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) -k sim-netlist own-checks
 
 # the README's picture, drawn from the routed top and scaled down
