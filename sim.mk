@@ -80,6 +80,19 @@ sim-mbist-fault:
 	! SIM_SRAM_MODEL=$(SIM_BUILD)/faults/fakeram_stuck.sv scripts/sim_run.sh mbist $(SIM_BUILD)/faults/mbist kapiti_rde $(SIM_RDE_NETLISTS)
 	grep "MBIST FAIL: mbist_fail is 1" $(SIM_BUILD)/faults/mbist/sim.log
 
+# A stuck read bit in one SRAM at a time, for each of the 40, in a run of its
+# own. Each run must fail BIST, in the SRAM's own failure flop and mismatch
+# lane. Positions named in SIM_MBIST_FAULTS_OFF run without the fault, so the
+# target fails on them. Four runs of one thread go side by side.
+SIM_MBIST_FAULTS_JOBS ?= 4
+SIM_MBIST_FAULTS_OFF ?=
+
+.PHONY: sim-mbist-faults-all
+
+sim-mbist-faults-all:
+	scripts/sim_mbist_faults.py --top kapiti_rde --out $(SIM_BUILD)/faults/mbist_all \
+	  --jobs $(SIM_MBIST_FAULTS_JOBS) --threads 1 --off '$(SIM_MBIST_FAULTS_OFF)' $(SIM_RDE_NETLISTS)
+
 # Switching activity of the workload window, for the functional drop map. The
 # whole bench must pass on the netlists first, and every pin of each level must
 # then find its activity in the file. The run is repeated on every call, since

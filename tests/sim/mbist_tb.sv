@@ -67,3 +67,58 @@ module mbist_tb;
   end
 
 endmodule
+
+// A read bit stuck at 1 in the SRAM whose instance path holds every word of
+// +fault_site (separated by commas), and the failure and mismatch flops that
+// rose. Only the single-SRAM fault runs bind it into the top.
+module mbist_fault_monitor #(
+  parameter int GROUPS = 5,
+  parameter int LANES = 40
+) (
+  input logic              clk,
+  input logic [GROUPS-1:0] group_fail,
+  input logic [LANES-1:0]  lane_mismatch
+);
+  import fakeram_fault_pkg::*;
+
+  logic [GROUPS-1:0] groups_seen = '0;
+  logic [LANES-1:0]  lanes_seen = '0;
+
+  initial begin
+    string site;
+    int start;
+    int address;
+
+    if ($value$plusargs("fault_site=%s", site)) begin
+      start = 0;
+      for (int i = 0; i <= site.len(); i++) begin
+        if (i == site.len() || site[i] == ",") begin
+          fault_site.push_back(site.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      if ($value$plusargs("fault_address=%d", address))
+        fault_address = 8'(address);
+      void'($value$plusargs("fault_bit=%d", fault_bit));
+      fault_on = 1'b1;
+    end
+  end
+
+  // A mismatch lasts one cycle, so every rise is kept. Sampling at the falling
+  // edge stays clear of the flops' update.
+  always @(negedge clk) begin
+    for (int i = 0; i < GROUPS; i++)
+      if (group_fail[i] === 1'b1)
+        groups_seen[i] <= 1'b1;
+    for (int i = 0; i < LANES; i++)
+      if (lane_mismatch[i] === 1'b1)
+        lanes_seen[i] <= 1'b1;
+  end
+
+  final begin
+    $display("FAULT %s address %0d bit %0d reads %0d spread %0b path %s",
+             fault_on ? "on" : "off", fault_address, fault_bit, fault_reads, fault_spread, fault_path);
+    $display("FAULT groups %b lanes %b", groups_seen, lanes_seen);
+  end
+
+endmodule
