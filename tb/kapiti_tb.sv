@@ -11,8 +11,7 @@ module kapiti_tb;
   localparam longint MARCH_CYCLES = 10 * 256;
   localparam int REG_TIMEOUT = 400;
 
-  // sustained rates and latency, with room in the segment rate for the window edges
-  localparam real SEGMENT_BOUND = 1.02;
+  // sustained rates and latency
   localparam real DECISION_BOUND = 5.0;
   localparam int LATENCY_BOUND = 20;
   localparam real RESUME_BOUND = 1.25;
@@ -236,6 +235,16 @@ module kapiti_tb;
   bit latency_on = 1'b0;
   int age_limit_check = 0;
 
+  // segments moved in a measuring window, from cycle window_from up to window_to
+  longint window_from = 0;
+  longint window_to = 0;
+  int window_in [PORTS];
+  int window_out [PORTS];
+  int window_unoffered [PORTS];
+  int window_unready [PORTS];
+  longint lost_in_at [PORTS][$];
+  longint lost_out_at [PORTS][$];
+
   // loose checking of a flow that meets a table write
   int loose_accepted [PORTS][$];
   int loose_next [PORTS];
@@ -428,6 +437,14 @@ module kapiti_tb;
         miss($sformatf("in%0d_tready unknown", p));
       if (seen && streams_closed())
         miss($sformatf("in%0d transfer while the core is in reset, in test or clearing", p));
+      if (cycle >= window_from && cycle < window_to) begin
+        if (in_tvalid[p] !== 1'b1)
+          window_unoffered[p]++;
+        else if (in_tready[p] === 1'b1)
+          window_in[p]++;
+        else
+          lost_in_at[p].push_back(cycle);
+      end
       if (took) begin
         in_count[p]++;
         if (in_seg[p] == 0)
@@ -605,6 +622,14 @@ module kapiti_tb;
       took = out_tvalid[p] === 1'b1 && out_tready[p] === 1'b1;
       if (released_once && !core_in_reset && $isunknown(out_tvalid[p]))
         miss($sformatf("out%0d_tvalid unknown", p));
+      if (cycle >= window_from && cycle < window_to) begin
+        if (out_tready[p] !== 1'b1)
+          window_unready[p]++;
+        else if (out_tvalid[p] === 1'b1)
+          window_out[p]++;
+        else
+          lost_out_at[p].push_back(cycle);
+      end
       if (out_held[p] && !core_in_reset && !test_mode && !mbist_en) begin
         if (out_tvalid[p] !== 1'b1)
           miss($sformatf("out%0d segment withdrawn before it was taken", p));
@@ -976,42 +1001,94 @@ module kapiti_tb;
     return real'(cycles) / real'(count);
   endfunction
 
+  function automatic void open_window(longint from, longint cycles);
+    window_from = from;
+    window_to = from + cycles;
+    for (int p = 0; p < PORTS; p++) begin
+      window_in[p] = 0;
+      window_out[p] = 0;
+      window_unoffered[p] = 0;
+      window_unready[p] = 0;
+      lost_in_at[p].delete();
+      lost_out_at[p].delete();
+    end
+  endfunction
+
+  task automatic wait_window();
+    while (cycle <= window_to)
+      @(posedge clk);
+  endtask
+
+  function automatic string first_cycles(longint at [$]);
+    string text = "";
+    for (int i = 0; i < at.size() && i < 6; i++)
+      text = {text, $sformatf(" %0d", at[i])};
+    if (at.size() > 6)
+      text = {text, " ..."};
+    return text;
+  endfunction
+
+  // With the input offered in every cycle and out_tready high, every cycle of the window should move one
+  // segment each way. A cycle that moves none is lost.
+  function automatic int lost_in_window();
+    int cycles = int'(window_to - window_from);
+    int lost = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int lost_in = cycles - window_in[p];
+      int lost_out = cycles - window_out[p];
+      string at = "";
+      if (lost_in_at[p].size() > 0)
+        at = {at, ", input at", first_cycles(lost_in_at[p])};
+      if (lost_out_at[p].size() > 0)
+        at = {at, ", output at", first_cycles(lost_out_at[p])};
+      $display("port %0d: %0d input and %0d output cycles lost of %0d%s", p, lost_in, lost_out, cycles, at);
+      if (window_unoffered[p] > 0)
+        miss($sformatf("bench: port %0d offered no segment in %0d cycles of the window", p, window_unoffered[p]));
+      if (window_unready[p] > 0)
+        miss($sformatf("bench: out%0d_tready low in %0d cycles of the window", p, window_unready[p]));
+      lost += lost_in + lost_out;
+    end
+    return lost;
+  endfunction
+
   task automatic run_throughput();
     longint window;
     int in_base [PORTS];
     int out_base [PORTS];
-    real worst = 0.0;
+    int fewest;
+    int planned;
+    int lost;
     watchdog_cycles = 18000;
     power_up();
     wait_ready();
 
     // long packets of odd and even lengths on eight flows a port, two of each bank
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 110; i++)
-        add_packet(p, flow_of(p, i % 8), random_range(9, 64));
+    for (int p = 0; p < PORTS; p++) begin
+      planned = 0;
+      for (int i = 0; i < 110; i++) begin
+        int length = random_range(9, 64);
+        add_packet(p, flow_of(p, i % 8), length);
+        planned += length;
+      end
+      $display("port %0d: 110 packets of %0d segments", p, planned);
+    end
     wait_cycles(400);
 
-    for (int p = 0; p < PORTS; p++) begin
-      in_base[p] = in_count[p];
-      out_base[p] = out_count[p];
-    end
     window = 3000;
-    wait_cycles(int'(window));
+    open_window(cycle + 2, window);
+    wait_window();
+    lost = lost_in_window();
+    if (lost > 0)
+      miss($sformatf("%0d segment cycles lost in a window of %0d", lost, window));
+    fewest = int'(window);
     for (int p = 0; p < PORTS; p++) begin
-      real in_rate = per_count(window, in_count[p] - in_base[p]);
-      real out_rate = per_count(window, out_count[p] - out_base[p]);
-      $display("port %0d: %0.3f cycles a segment in, %0.3f out", p, in_rate, out_rate);
-      if (in_count[p] == in_base[p] || out_count[p] == out_base[p])
-        miss($sformatf("port %0d moved no segment in the window", p));
-      else if (in_rate > SEGMENT_BOUND || out_rate > SEGMENT_BOUND)
-        miss($sformatf("port %0d moved a segment every %0.3f cycles in and %0.3f out, over %0.2f", p, in_rate,
-                       out_rate, SEGMENT_BOUND));
-      if (in_rate > worst)
-        worst = in_rate;
-      if (out_rate > worst)
-        worst = out_rate;
+      if (window_in[p] < fewest)
+        fewest = window_in[p];
+      if (window_out[p] < fewest)
+        fewest = window_out[p];
     end
-    $display("FIGURE segment_cycles %0.3f", worst);
+    $display("segment rate: %0d cycles for %0d segments at worst", window, fewest);
+    $display("FIGURE segment_cycles %0.5f", per_count(window, fewest));
 
     // egress stopped until the buffer is full, then both directions back at full rate
     for (int p = 0; p < PORTS; p++)
