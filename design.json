@@ -70,6 +70,7 @@
     "data": [],
     "plusargs": [
       "+test=throughput",
+      "+test=collide",
       "+test=decisions",
       "+test=latency",
       "+test=workload",

@@ -1117,6 +1117,117 @@ module kapiti_tb;
     wait_quiet(8000, "throughput");
   endtask
 
+  // A port's decision request reaches the bank arbiter a cycle later from an outer port (0 or 3), so an outer
+  // port starts its packet a cycle early to meet an inner port there. A port marked late arrives a cycle after
+  // the others.
+  typedef struct packed {
+    bit [1:0] bank;
+    bit [3:0] ports;
+    bit [3:0] late;
+  } collision_t;
+
+  localparam int SLOT_CYCLES = 32;
+  localparam int COLLIDE_SLOT = 2;
+  localparam int COLLIDE_SLOTS = 5;
+
+  // In the slots before the collision port p asks bank (p + slot) % 4, so that every bank's round robin then
+  // starts at the port of its own number.
+  task automatic collide_once(collision_t c, output int lost);
+    int bank [COLLIDE_SLOTS][PORTS];
+    int offset [COLLIDE_SLOTS + 1][PORTS];
+    longint start;
+    for (int k = 0; k <= COLLIDE_SLOTS; k++) begin
+      int other = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        offset[k][p] = 0;
+        if (k == COLLIDE_SLOTS)
+          continue;
+        bank[k][p] = (p + k) % 4;
+        if (k != COLLIDE_SLOT)
+          continue;
+        if (c.ports[p]) begin
+          bank[k][p] = int'(c.bank);
+          offset[k][p] = int'(c.late[p]) - (p == 0 || p == 3 ? 1 : 0);
+        end else begin
+          if (other == int'(c.bank))
+            other++;
+          bank[k][p] = other++;
+        end
+      end
+    end
+
+    // back-to-back packets whose lengths keep every port's starts on the slots
+    start = cycle + 20;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < COLLIDE_SLOTS; k++)
+        add_packet(p, flow_of(p, bank[k][p] + 4 * k), SLOT_CYCLES + offset[k + 1][p] - offset[k][p], 0,
+                   k == 0 ? start : 0, 32);
+    $display("ports %b ask bank %0d, late %b, in the slot at cycle %0d", c.ports, c.bank, c.late,
+             start + COLLIDE_SLOT * SLOT_CYCLES);
+
+    open_window(start + SLOT_CYCLES, (COLLIDE_SLOTS - 2) * SLOT_CYCLES + 16);
+    wait_window();
+    lost = lost_in_window();
+    wait_quiet(1000, test_name);
+  endtask
+
+  task automatic run_collide(bit four_way);
+    collision_t events [$];
+    string figure = "collide";
+    int lost;
+    int total = 0;
+    int losing = 0;
+    watchdog_cycles = 20000;
+    power_up();
+    wait_ready();
+
+    if (four_way) begin
+      // together, then all asking in one cycle
+      figure = "collide4";
+      events.push_back('{2'd0, 4'b1111, 4'b0000});
+      events.push_back('{2'd2, 4'b1111, 4'b1001});
+    end else begin
+      // one outer and one inner port, with the round robin starting at either
+      events.push_back('{2'd0, 4'b0011, 4'b0000});
+      events.push_back('{2'd1, 4'b0011, 4'b0000});
+      events.push_back('{2'd2, 4'b1100, 4'b0000});
+      events.push_back('{2'd3, 4'b1100, 4'b0000});
+
+      // the same, a cycle apart
+      events.push_back('{2'd0, 4'b0011, 4'b0001});
+      events.push_back('{2'd1, 4'b0011, 4'b0010});
+      events.push_back('{2'd3, 4'b1100, 4'b1000});
+      events.push_back('{2'd2, 4'b1100, 4'b0100});
+
+      // both inner, both outer
+      events.push_back('{2'd1, 4'b0110, 4'b0000});
+      events.push_back('{2'd0, 4'b1001, 4'b0000});
+      events.push_back('{2'd3, 4'b1001, 4'b0000});
+
+      // three ports
+      events.push_back('{2'd1, 4'b1011, 4'b0000});
+      events.push_back('{2'd0, 4'b1011, 4'b0000});
+      events.push_back('{2'd3, 4'b1011, 4'b0000});
+      events.push_back('{2'd2, 4'b0111, 4'b0000});
+      events.push_back('{2'd1, 4'b1110, 4'b0000});
+
+      // three ports, inner first and outer first
+      events.push_back('{2'd1, 4'b1011, 4'b1001});
+      events.push_back('{2'd0, 4'b1011, 4'b0010});
+      events.push_back('{2'd2, 4'b1110, 4'b0110});
+    end
+
+    foreach (events[e]) begin
+      collide_once(events[e], lost);
+      total += lost;
+      if (lost > 0)
+        losing++;
+    end
+    $display("FIGURE %s_lost_cycles %0d", figure, total);
+    if (total > 0)
+      miss($sformatf("%0d segment cycles lost in %0d of %0d collisions", total, losing, events.size()));
+  endtask
+
   task automatic run_decisions();
     longint window = 2000;
     int base [PORTS];
@@ -2116,6 +2227,8 @@ module kapiti_tb;
 
     case (test_name)
       "throughput": run_throughput();
+      "collide": run_collide(1'b0);
+      "collide4": run_collide(1'b1);
       "decisions": run_decisions();
       "latency": run_latency();
       "workload": run_workload();
