@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 seeds=${1:-200}
-jobs=${BENCH_JOBS:-3}
+jobs=${BENCH_JOBS:-2}
 tests=${BENCH_TESTS:-throughput collide}
 folder=$(realpath -m "${BENCH_FOLDER:-build/bench_seeds}")
 source=$(realpath "${BENCH_SOURCE:-.}")
