@@ -1932,7 +1932,7 @@ module kapiti_tb;
     bit [63:0] word;
     longint start;
     longint took;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 200000;
     power_up();
     wait_ready();
     write_profile(flow_of(1, 3), profile_word(16'h1234, 16'h5678, 8'h9A, 8'h01, 8'h02));
@@ -1973,14 +1973,13 @@ module kapiti_tb;
         add_packet(p, flow_of(p, i % 4), random_range(1, 4));
     wait_quiet(2000, "traffic after BIST");
 
-    // a stuck bit in one SRAM alone must show on mbist_fail
-    // Every SRAM of the top is tried, and each SRAM position of a port on one port, to keep the run short.
+    // a stuck bit in one SRAM alone must show on mbist_fail, for each of the 40
     for (int k = 0; k < 4; k++) begin
       fault_in(1, '{$sformatf("profile_ram%0d", k), ""});
       fault_in(1, '{$sformatf("state_ram%0d", k), ""});
     end
-    for (int k = 0; k < 8; k++)
-      fault_in(2, '{$sformatf("port%0d", k % PORTS), $sformatf("bank%0d_ram%0d", k / 4, k % 4)});
+    for (int k = 0; k < 8 * PORTS; k++)
+      fault_in(2, '{$sformatf("port%0d", k / 8), $sformatf("bank%0d_ram%0d", k % 8 / 4, k % 4)});
   endtask
 
   task automatic fault_in(int words, string site [2]);
