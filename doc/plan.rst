@@ -238,10 +238,11 @@ no gap loses more than their latency difference. On the final layouts the
 scan clocks reach the flops 205 ps (FF) to 628 ps (SS) after their edges, and the
 narrowest gap, from ``shift_p3`` to ``shift_top``, is 588 ps at SS.
 
-In shift every scan flop loads its ``SI`` input, so the functional paths
-between groups, which have only the 800 ps between neighbouring edges, are
-not shift paths. The top's shift constraints disable the scan flops' data
-checks for that reason.
+In shift every scan flop loads its ``SI`` input and never samples ``D``, so
+the functional paths, which between groups have only the 800 ps between
+neighbouring edges, are not shift paths. The shift constraints of both levels
+disable the scan flops' data checks for that reason, and the shift paths keep
+their checks at ``SI``.
 
 ``scan_en`` and ``test_mode`` change only while ``clk`` and every
 ``scan_clk`` bit are low, for at least one tester cycle, because ``scan_en``
