@@ -244,6 +244,43 @@ neighbouring edges, are not shift paths. The shift constraints of both levels
 disable the scan flops' data checks for that reason, and the shift paths keep
 their checks at ``SI``.
 
+The top is timed through the partition's timing view, which is written from
+the partition's functional constraints and knows only ``clk`` as a clock. In
+shift the top's sign-off therefore leaves out the paths between the top and
+the partitions' flops (``scan_in``, ``scan_out`` and the stream ports on the
+scan clocks), and the flat timing check of both levels stands in for it. A
+view written with ``clk`` and ``scan_clk`` as physically exclusive clocks,
+and with ``test_mode`` and ``scan_en`` left free, does carry the scan clock's
+arcs. It was tried in the top's sign-off timing checks (slack, constrained,
+sdc, exceptions, clocks and electrical) on the layouts of the second whole
+sign-off. Functional, capture and memory test slack stayed within 2 ps, but
+shift failed for reasons that the view can't mend:
+
+- The view checks the partition's data inputs against ``scan_clk`` as well.
+  The view writer leaves out exceptions with ``-to`` or ``-through``, and a
+  ``set_disable_timing`` would remove the checks against ``clk`` too, so the
+  data checks that the partition's shift constraints disable return at the
+  top. They missed setup by 116 ps and hold by 524 ps at SS. A slack run
+  with these checks disabled in the top's shift constraints cleared them
+  (shift setup 1,090 ps at SS).
+- The port budgets of a shift group start at the mean clock arrival of its
+  registers, and the sign-off counts no register inside a macro. The four
+  partition groups have no register at the top, so their budgets start at
+  the ideal edge. In that slack run ``scan_in`` missed hold at the
+  partitions by up to 197 ps at SS and 159 ps at FF, while the flat check,
+  which sees the partitions' flops, meets shift hold with 38.7 ps at SS
+  (Second whole sign-off, "Before and after").
+- The partitions' ``scan_clk`` pins become register clock pins, which the
+  constrained check found without a clock in the functional, capture and
+  memory test modes, since the top gives ``scan_clk`` no clock and no
+  constant there.
+
+With ``test_mode`` free the functional arcs of such a view also differ from
+those of the functional view. At SS the clock-to-output, hold and insertion
+arcs grow by up to 1.8 ps, those of ``in_tready`` and ``out_tvalid`` by up to
+6.4 ps, and the setup arc of ``rst_n`` by 779 ps, which is the path through
+the reset synchronizers' test-mode bypass.
+
 ``scan_en`` and ``test_mode`` change only while ``clk`` and every
 ``scan_clk`` bit are low, for at least one tester cycle, because ``scan_en``
 selects the clock multiplexers. Each SRAM wrapper stops the SRAM clock while
