@@ -64,8 +64,10 @@ $(backend_port)/kapiti_port_TT.lib: $(backend_port)/final.odb flow/views.tcl flo
 $(backend_port)/kapiti_port_FF.lib: $(backend_port)/final.odb flow/views.tcl flow/common.tcl
 	$(call backend_run,flow/views.tcl,kapiti_port,views_FF,CORNER=FF)
 
-# hand-off: the top's views, one corner a session, and an SDC for each mode
+# hand-off: both levels' views and layouts, one corner a session, and an SDC
+# for each mode
 HANDOFF ?= $(LAYOUT_BUILD)/handoff
+handoff_levels := kapiti_port kapiti_rde
 handoff_modes := func shift capture mbist
 handoff_corners := SS TT FF
 
@@ -79,23 +81,25 @@ $(backend_rde)/kapiti_rde_TT.lib: $(backend_rde)/final.odb $(backend_port)/kapit
 $(backend_rde)/kapiti_rde_FF.lib: $(backend_rde)/final.odb $(backend_port)/kapiti_port_FF.lib flow/views.tcl flow/common.tcl
 	$(call backend_run,flow/views.tcl,kapiti_rde,views_FF,CORNER=FF)
 
+$(backend_port)/kapiti_port_%.sdc: $(backend_port)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_port/*.sdc)
+	$(call backend_run,flow/handoff_sdc.tcl,kapiti_port,sdc_$*,MODE=$* OUT=$@)
+
 $(backend_rde)/kapiti_rde_%.sdc: $(backend_rde)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_rde/*.sdc)
 	$(call backend_run,flow/handoff_sdc.tcl,kapiti_rde,sdc_$*,MODE=$* OUT=$@)
 
+handoff_views = $(LAYOUT_BUILD)/$(1)/$(1).lef \
+  $(foreach corner,$(handoff_corners),$(LAYOUT_BUILD)/$(1)/$(1)_$(corner).lib $(LAYOUT_BUILD)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(handoff_modes),$(LAYOUT_BUILD)/$(1)/$(1)_$(mode).sdc)
+
+# One folder a level. Other rules write the IR maps into the same folders, so
+# the folder is not cleared first.
 .PHONY: handoff
-handoff: backend $(backend_rde)/kapiti_rde.lef $(foreach corner,$(handoff_corners),$(backend_rde)/kapiti_rde_$(corner).lib) \
-  $(foreach mode,$(handoff_modes),$(backend_rde)/kapiti_rde_$(mode).sdc)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/kapiti_port
-	cp $(backend_rde)/final.gds $(HANDOFF)/kapiti_rde.gds
-	cp $(backend_rde)/final.v $(HANDOFF)/kapiti_rde.v
-	cp $(backend_rde)/kapiti_rde.lef $(foreach corner,$(handoff_corners),$(backend_rde)/kapiti_rde_$(corner).lib \
-	  $(backend_rde)/kapiti_rde_$(corner).spef) $(foreach mode,$(handoff_modes),$(backend_rde)/kapiti_rde_$(mode).sdc) $(HANDOFF)/
-	cp $(backend_port)/final.v $(HANDOFF)/kapiti_port/kapiti_port.v
-	cp $(backend_port)/kapiti_port.lef $(foreach corner,$(handoff_corners),$(backend_port)/kapiti_port_$(corner).lib \
-	  $(backend_port)/kapiti_port_$(corner).spef) $(HANDOFF)/kapiti_port/
-	cd $(HANDOFF) && find . -type f | sort > contents.txt
-	@echo "hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/contents.txt) files"
+handoff: backend $(filter-out %.spef,$(foreach level,$(handoff_levels),$(call handoff_views,$(level))))
+	$(foreach level,$(handoff_levels),mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(LAYOUT_BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(LAYOUT_BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(call handoff_views,$(level)) $(HANDOFF)/$(level)/ &&) true
+	@echo "hand-off in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 
 # layouts
 $(backend_port)/final.gds: $(backend_port)/final.def flow/merge_gds.py
