@@ -64,8 +64,8 @@ $(backend_port)/kapiti_port_TT.lib: $(backend_port)/final.odb flow/views.tcl flo
 $(backend_port)/kapiti_port_FF.lib: $(backend_port)/final.odb flow/views.tcl flow/common.tcl
 	$(call backend_run,flow/views.tcl,kapiti_port,views_FF,CORNER=FF)
 
-# hand-off: both levels' views and layouts, one corner a session, and an SDC
-# for each mode
+# hand-off: both levels' views and layouts, one corner a session, an SDC for
+# each mode, and the top's pin order for the neighbours
 HANDOFF ?= $(LAYOUT_BUILD)/handoff
 handoff_levels := kapiti_port kapiti_rde
 handoff_modes := func shift capture mbist
@@ -87,6 +87,10 @@ $(backend_port)/kapiti_port_%.sdc: $(backend_port)/final.odb flow/handoff_sdc.tc
 $(backend_rde)/kapiti_rde_%.sdc: $(backend_rde)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_rde/*.sdc)
 	$(call backend_run,flow/handoff_sdc.tcl,kapiti_rde,sdc_$*,MODE=$* OUT=$@)
 
+# The MAC and parser block is north of the top, the delay-line queue block south.
+$(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt &: $(backend_rde)/final.def scripts/pin_order.py
+	$(PYTHON_EXE) scripts/pin_order.py $< --north $(backend_rde)/pin_order_north.txt --south $(backend_rde)/pin_order_south.txt
+
 handoff_views = $(LAYOUT_BUILD)/$(1)/$(1).lef \
   $(foreach corner,$(handoff_corners),$(LAYOUT_BUILD)/$(1)/$(1)_$(corner).lib $(LAYOUT_BUILD)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(handoff_modes),$(LAYOUT_BUILD)/$(1)/$(1)_$(mode).sdc)
@@ -94,11 +98,13 @@ handoff_views = $(LAYOUT_BUILD)/$(1)/$(1).lef \
 # One folder a level. Other rules write the IR maps into the same folders, so
 # the folder is not cleared first.
 .PHONY: handoff
-handoff: backend $(filter-out %.spef,$(foreach level,$(handoff_levels),$(call handoff_views,$(level))))
+handoff: backend $(filter-out %.spef,$(foreach level,$(handoff_levels),$(call handoff_views,$(level)))) \
+  $(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt
 	$(foreach level,$(handoff_levels),mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(LAYOUT_BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(LAYOUT_BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
 	  cp $(call handoff_views,$(level)) $(HANDOFF)/$(level)/ &&) true
+	cp $(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt $(HANDOFF)/kapiti_rde/
 	@echo "hand-off in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 
 # layouts
