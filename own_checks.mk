@@ -25,9 +25,9 @@ EDGE_LIMIT_PS := 300
 
 .PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func \
   own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails
+  check-ir-bumps-fails check-pin-order check-pin-order-fails
 
-own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir
+own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-pin-order
 
 # cell mix of each level
 check-slvt:
@@ -104,12 +104,19 @@ check-ir-shift check-ir-func: check-ir-%:
 	$(call own_ir_level,kapiti_rde,$*) || status=1; \
 	exit $$status
 
+# hand-off: the top's pin order against the floorplan's pins
+HANDOFF ?= $(LAYOUT_BUILD)/handoff
+own_pin_order = north=$(1)/pin_order_north.txt south=$(1)/pin_order_south.txt
+
+check-pin-order:
+	python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(HANDOFF)/kapiti_rde)
+
 # Each check must fail on a bad input, and for that reason. The bad inputs are
 # made from the partition's final layout and the committed constraints.
 own_bad := $(OWN_CHECKS_OUT)/bad
 
 own-checks-fail: check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails
+  check-ir-bumps-fails check-pin-order-fails
 
 # every RVT cell of the partition turned SLVT
 check-slvt-fails:
@@ -169,6 +176,29 @@ check-ir-bumps-fails:
 	! env $(call own_ir_env,kapiti_rde,shift) BUMP_PITCH_UM=30 OUT=$(own_bad)/bumps timeout $(SESSION_SECONDS) $(OPENROAD) \
 	  scripts/check_ir.tcl > $(own_bad)/bumps/check.log 2>&1
 	grep '^FAIL ir-drop kapiti_rde shift: VDD straps on M[89] under bumps stand' $(own_bad)/bumps/check.log
+
+# the routed top with in0_tdata[0] 10 um east, then pin order files with a
+# south pin dropped and a north pin added
+check-pin-order-fails:
+	@rm -rf $(own_bad)/pins; mkdir -p $(own_bad)/pins/moved $(own_bad)/pins/good
+	sed '/^ *- in0_tdata\[0\] + NET /,/FIXED/s/FIXED ( \([0-9]\)/FIXED ( 1\1/' $(own_rde)/final.def > $(own_bad)/pins/final.def
+	! cmp -s $(own_rde)/final.def $(own_bad)/pins/final.def
+	python3 scripts/pin_order.py $(own_bad)/pins/final.def \
+	  --north $(own_bad)/pins/moved/pin_order_north.txt --south $(own_bad)/pins/moved/pin_order_south.txt
+	! python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(own_bad)/pins/moved) \
+	  > $(own_bad)/pins/moved.log 2>&1
+	cat $(own_bad)/pins/moved.log
+	grep '^FAIL pin-order north: in0_tdata\[0\] moved from M[0-9]* at' $(own_bad)/pins/moved.log
+	grep '^FAIL pin-order north: 1 moved, 0 missing, 0 extra' $(own_bad)/pins/moved.log
+	python3 scripts/pin_order.py $(own_rde)/final.def \
+	  --north $(own_bad)/pins/good/pin_order_north.txt --south $(own_bad)/pins/good/pin_order_south.txt
+	sed -i '2d' $(own_bad)/pins/good/pin_order_south.txt
+	echo 'spare_in M5 900.000 0.024' >> $(own_bad)/pins/good/pin_order_north.txt
+	! python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(own_bad)/pins/good) \
+	  > $(own_bad)/pins/edited.log 2>&1
+	cat $(own_bad)/pins/edited.log
+	grep '^FAIL pin-order north: spare_in extra' $(own_bad)/pins/edited.log
+	grep '^FAIL pin-order south: .* missing, the floorplan has it' $(own_bad)/pins/edited.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(own_checks_default_goal)
