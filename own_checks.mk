@@ -25,9 +25,9 @@ EDGE_LIMIT_PS := 300
 
 .PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func \
   own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails check-pin-order check-pin-order-fails
+  check-ir-bumps-fails check-pin-order check-handoff check-pin-order-fails check-handoff-fails
 
-own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-pin-order
+own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-pin-order check-handoff
 
 # cell mix of each level
 check-slvt:
@@ -104,19 +104,22 @@ check-ir-shift check-ir-func: check-ir-%:
 	$(call own_ir_level,kapiti_rde,$*) || status=1; \
 	exit $$status
 
-# hand-off: the top's pin order against the floorplan's pins
+# hand-off: the top's pin order against the floorplan's pins, and every file of the contents list
 HANDOFF ?= $(LAYOUT_BUILD)/handoff
 own_pin_order = north=$(1)/pin_order_north.txt south=$(1)/pin_order_south.txt
 
 check-pin-order:
 	python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(HANDOFF)/kapiti_rde)
 
+check-handoff:
+	python3 scripts/check_handoff.py --list doc/handoff_contents.txt $(HANDOFF)
+
 # Each check must fail on a bad input, and for that reason. The bad inputs are
 # made from the partition's final layout and the committed constraints.
 own_bad := $(OWN_CHECKS_OUT)/bad
 
 own-checks-fail: check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails check-pin-order-fails
+  check-ir-bumps-fails check-pin-order-fails check-handoff-fails
 
 # every RVT cell of the partition turned SLVT
 check-slvt-fails:
@@ -199,6 +202,17 @@ check-pin-order-fails:
 	cat $(own_bad)/pins/edited.log
 	grep '^FAIL pin-order north: spare_in extra' $(own_bad)/pins/edited.log
 	grep '^FAIL pin-order south: .* missing, the floorplan has it' $(own_bad)/pins/edited.log
+
+# the built hand-off, linked, with the top's TT parasitics taken out and a stray file put in
+check-handoff-fails:
+	@rm -rf $(own_bad)/handoff; mkdir -p $(own_bad)
+	cp -rl $(HANDOFF) $(own_bad)/handoff
+	rm $(own_bad)/handoff/kapiti_rde/kapiti_rde_TT.spef
+	echo stray > $(own_bad)/handoff/kapiti_rde/notes.txt
+	! python3 scripts/check_handoff.py --list doc/handoff_contents.txt $(own_bad)/handoff > $(own_bad)/handoff.log 2>&1
+	cat $(own_bad)/handoff.log
+	grep '^FAIL handoff: kapiti_rde/kapiti_rde_TT.spef missing' $(own_bad)/handoff.log
+	grep '^FAIL handoff: kapiti_rde/notes.txt extra' $(own_bad)/handoff.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(own_checks_default_goal)

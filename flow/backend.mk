@@ -96,7 +96,7 @@ handoff_views = $(LAYOUT_BUILD)/$(1)/$(1).lef \
   $(foreach mode,$(handoff_modes),$(LAYOUT_BUILD)/$(1)/$(1)_$(mode).sdc)
 
 # One folder a level. Other rules write the IR maps into the same folders, so
-# the folder is not cleared first.
+# the folder is not cleared first, and check-handoff reports any stale file.
 .PHONY: handoff
 handoff: backend $(filter-out %.spef,$(foreach level,$(handoff_levels),$(call handoff_views,$(level)))) \
   $(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt
