@@ -395,3 +395,4 @@ Each partition has 16 scan chains and the top has 8, with lengths within 5%
 inside a group and no chain ending on a synchronizer's first stage. The
 block hands over GDS, LEF, Liberty, netlists, SPEF and an SDC for each mode,
 the pin order for both neighbours, and IR maps for both workloads.
+The Kapiti-RDE integration notes describe each of these and its limits.
