@@ -46,7 +46,7 @@ S1     Egress freed the newest page while its      high      A page is freed onl
        packet, losing a segment and a page
 S2     A hold admitted just under the cap, then a  high      No decision is applied while the held pages      ``review``: held pages over the cap with
        288-page pass and duplicate packet behind             exceed the cap, so every early release is        a 288-page pass and duplicate packet
-       it with the early releases queued after it:           queued ahead of the next packet; responses       behind, no hang
+       it, with early releases queued after it:              queued ahead of the next packet; responses       behind, no hang
        519 of 512 pages needed, the port hangs               wait in a four-entry buffer
 S3     The table clear gave every flow the same    medium    The clear seeds each flow's generator from its   ``order``: two flows with one profile
        generator state, so flows with one profile            flow number and a programmable seed, never       draw different sequences after a clear

@@ -20,12 +20,12 @@ the floorplan.
 Levels
 ------
 
-=========  ===============  =======================  ==============  ======================
-Level      Module           Instances                Planned cells   SRAMs (256x64)
-=========  ===============  =======================  ==============  ======================
-partition  ``kapiti_port``  ``u_port0`` to ``u_port3``  26,000       8, packet buffer
-top        ``kapiti_rde``   one                      12,000          8, flow tables
-=========  ===============  =======================  ==============  ======================
+=========  ===============  ==========================  ==============  ======================
+Level      Module           Instances                   Planned cells   SRAMs (256x64)
+=========  ===============  ==========================  ==============  ======================
+partition  ``kapiti_port``  ``u_port0`` to ``u_port3``  26,000          8, packet buffer
+top        ``kapiti_rde``   one                         12,000          8, flow tables
+=========  ===============  ==========================  ==============  ======================
 
 The block holds about 116,000 cells and 40 SRAMs. The one sizing parameter is
 ``HELD_ENTRIES`` of ``kapiti_port``, the depth of the held table, accepted
@@ -197,7 +197,7 @@ decision capacity          2.0 per cycle   four banks, one grant each every seco
                                            needed by four ports at one packet per five cycles
 credits                    4               a round trip of 10 to 12 cycles at one request per five
                                            cycles needs three; the fourth covers the outer ports
-descriptors                64             packets in flight are those held plus about three per
+descriptors                64              packets in flight are those held plus about three per
                                            round trip; 64 covers 48 held entries and the queue
 table clear                256 cycles      one word per bank per cycle, 301 ns
 held entries               16              32 planned; 16 brings the partition nearest its estimate

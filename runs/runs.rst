@@ -11,20 +11,20 @@ placer, and after the clock tree the flow's cell area without fill (SRAMs
 and partitions not counted). Figures after the clock tree are the flow's
 own, on extracted parasitics; the sign-off's are in the records.
 
-======================  ===========  =========  ===================  =======  ========  ====  ========  ===  ==============
-Run                     Commit       Level      Stage                WNS ps   TNS ps    Hold  Overflow  DRC  Cell area um2
-======================  ===========  =========  ===================  =======  ========  ====  ========  ===  ==============
-first-synthesis         ``79ff542``  partition  synthesis            --       --        --    --        --   --
-placement-ungated       work tree    partition  detailed placement   0        0         --    --        --   14,122
-placement-ungated       work tree    top        detailed placement   -19      -33       --    --        --   115,682 [1]_
-placement-gated         ``0395835``  partition  detailed placement   0        0         --    --        --   12,980
-placement-gated         ``0395835``  top        detailed placement   0        0         --    --        --   106,813 [1]_
-corridor-12um           work tree    top        global route         -65      -133      +15   1,249     --   3,385
-routed-first-pass       ``d1062f9``  partition  fill, GDS            +43.5    0         +12.7 1         0    7,783
-routed-first-pass       ``d1062f9``  top        fill, GDS            +71.0    0         +12.2 67        0    3,410
-routed-second-pass      ``f7c166c``  partition  fill, GDS            +17.4    0         +15.4 5         0    7,998
-routed-second-pass      ``828e309``  top        fill, GDS            +39.9    0         +14.7 55        0    3,320
-======================  ===========  =========  ===================  =======  ========  ====  ========  ===  ==============
+==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
+Run                 Commit       Level      Stage               WNS ps  TNS ps  Hold   Overflow  DRC  Cell area um2
+==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
+first-synthesis     ``79ff542``  partition  synthesis           --      --      --     --        --   --
+placement-ungated   work tree    partition  detailed placement  0       0       --     --        --   14,122
+placement-ungated   work tree    top        detailed placement  -19     -33     --     --        --   115,682 [1]_
+placement-gated     ``0395835``  partition  detailed placement  0       0       --     --        --   12,980
+placement-gated     ``0395835``  top        detailed placement  0       0       --     --        --   106,813 [1]_
+corridor-12um       work tree    top        global route        -65     -133    +15    1,249     --   3,385
+routed-first-pass   ``d1062f9``  partition  fill, GDS           +43.5   0       +12.7  1         0    7,783
+routed-first-pass   ``d1062f9``  top        fill, GDS           +71.0   0       +12.2  67        0    3,410
+routed-second-pass  ``f7c166c``  partition  fill, GDS           +17.4   0       +15.4  5         0    7,998
+routed-second-pass  ``828e309``  top        fill, GDS           +39.9   0       +14.7  55        0    3,320
+==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
 
