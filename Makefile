@@ -3,6 +3,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include sim.mk
 -include own_checks.mk
+-include flow/handoff_ir.mk
 include bench.mk
 include ci.mk
 .DEFAULT_GOAL := all
