@@ -54,4 +54,8 @@ $(HANDOFF)/ir_figures.txt: $(foreach level,$(handoff_ir_levels),\
 	  $(foreach level,$(handoff_ir_levels),$(foreach workload,$(handoff_ir_workloads),\
 	    $(level).$(workload)=$(handoff_ir_runs)/$(level).$(workload).log))
 
+# pictures of the top's maps for the documents
+doc/images/kapiti_rde_ir_%.png: $(HANDOFF)/kapiti_rde/ir_%_map.csv scripts/ir_picture.py
+	python3 scripts/ir_picture.py --level kapiti_rde --workload $* --bin $(own_ir_bin_kapiti_rde) --width 800 --out $@ $<
+
 .DEFAULT_GOAL := $(handoff_ir_default_goal)
