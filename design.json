@@ -70,7 +70,6 @@
     "data": [],
     "plusargs": [
       "+test=throughput",
-      "+test=collide",
       "+test=decisions",
       "+test=latency",
       "+test=workload",

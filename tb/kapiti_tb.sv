@@ -2225,7 +2225,12 @@ module kapiti_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "throughput": run_throughput();
+      // the sign-off runs at most 12 bench runs, so the collisions follow the throughput run
+      "throughput": begin
+        run_throughput();
+        assert_core_reset();
+        run_collide(1'b0);
+      end
       "collide": run_collide(1'b0);
       "collide4": run_collide(1'b1);
       "decisions": run_decisions();
