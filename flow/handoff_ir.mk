@@ -25,14 +25,18 @@ handoff_ir_run = ( $(call own_ir_level,$(1),$(2)) ) > $@.part 2>&1; cat $@.part;
 $(handoff_ir_runs)/kapiti_port.func.log $(handoff_ir_runs)/kapiti_rde.func.log: \
   $(if $(FUNC_ACTIVITY),$(if $(wildcard $(FUNC_ACTIVITY)),$(FUNC_ACTIVITY),sim-activity))
 
-$(handoff_ir_runs)/kapiti_port.%.log: $(own_port)/final.def $(own_port)/kapiti_port_TT.spef \
+# the activity is simulated on the final netlists
+sim-activity: $(SIM_RDE_NETLISTS) $(LAYOUT_BUILD)/kapiti_port/kapiti_port_TT.lib
+
+# Each level's SPEF is written with its final.def and has no rule of its own.
+$(handoff_ir_runs)/kapiti_port.%.log: $(own_port)/final.def \
   $(CONSTRAINTS)/kapiti_port/%.sdc signoff/kapiti_port.limits.toml $(handoff_ir_scripts)
 	@mkdir -p $(@D)
 	$(call handoff_ir_run,kapiti_port,$*)
 
 # Each copy of the partition at the top draws the partition's own power.
 $(handoff_ir_runs)/kapiti_rde.%.log: $(handoff_ir_runs)/kapiti_port.%.log $(own_rde)/final.def \
-  $(own_rde)/kapiti_rde_TT.spef $(own_port)/kapiti_port.lef $(own_port)/kapiti_port_TT.lib \
+  $(own_port)/kapiti_port.lef $(own_port)/kapiti_port_TT.lib \
   $(CONSTRAINTS)/kapiti_rde/%.sdc signoff/kapiti_rde.limits.toml $(handoff_ir_scripts)
 	@mkdir -p $(@D)
 	$(call handoff_ir_run,kapiti_rde,$*)
