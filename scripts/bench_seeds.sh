@@ -64,6 +64,8 @@ lines = []
 failed = 0
 losing_seeds = set()
 plans = {}
+# the throughput run ends with the collisions and prints both figures
+figures = {"throughput": 2}
 
 for test in tests:
     broken = []
@@ -93,7 +95,7 @@ for test in tests:
             match = plan_line.match(line)
             if match:
                 plan.append(int(match[2]))
-        if not any(line.startswith(header) for line in text) or len(verdict) != 1 or len(figure) != 1 \
+        if not any(line.startswith(header) for line in text) or len(verdict) != 1 or len(figure) != figures.get(test, 1) \
                 or sorted(lost) != [0, 1, 2, 3] or status not in (0, 1) or (status == 0) != (verdict[0] == "BENCH PASS"):
             broken.append("seed %d: exit %d, %s" % (seed, status, verdict[0] if len(verdict) == 1 else "no verdict"))
             continue
