@@ -24,6 +24,8 @@ routed-first-pass   ``d1062f9``  partition  fill, GDS           +43.5   0       
 routed-first-pass   ``d1062f9``  top        fill, GDS           +71.0   0       +12.2  67        0    3,410
 routed-second-pass  ``f7c166c``  partition  fill, GDS           +17.4   0       +15.4  5         0    7,998
 routed-second-pass  ``828e309``  top        fill, GDS           +39.9   0       +14.7  55        0    3,320
+closure-clean       ``7398841``  partition  fill, GDS           +60.1   0       +11.9  2         0    7,816
+closure-clean       ``7398841``  top        fill, GDS           +27.4   0       +14.5  26        0    3,422
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -46,3 +48,7 @@ Records:
 - ``signoff-second-pass.rst``: repair in the test modes, the scan clock
   trees, the shift data checks, the upper grid and the egress start, and the
   second whole sign-off of both levels.
+- ``partition-ir-drop.rst``: why the partition's functional drop fell from
+  0.406% to 0.151%, and the workload window against its short-window peak.
+- ``closure-clean.rst``: both levels signed off by one ``make signoff`` from
+  a clean checkout of one commit, and the findings fixed before it.
