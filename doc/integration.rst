@@ -67,22 +67,22 @@ The hand-off SDCs were written from each level's final layout with the
 clocks propagated. Each budget starts at the mean clock arrival at the
 level's registers, which the files give as a reference register clock pin.
 The top's shift SDC disables the data checks of the top's 3,286 scan flops by name. The
-partitions' scan flops (12,652 in each) are not in it, so a flat shift
+partitions' scan flops (12,666 in each) are not in it, so a flat shift
 analysis must disable their ``CLK`` to ``D`` checks in the same way, as the
 partition's own shift constraints do. The project's flat check reads the top's
 shift constraints after the partitions are linked flat, so that they reach
 every scan flop.
 
 Timing across the hierarchy on the final netlists, worst slack in ps (run
-``signoff-second-pass``):
+``closure-clean``):
 
 =======  ==================  ==================
 Mode     SS setup / hold     FF setup / hold
 =======  ==================  ==================
-func     +43.7 / +32.1       +308.2 / +14.7
-mbist    +46.2 / +32.1       +381.7 / +14.7
-capture  +1788.3 / +32.1     +2305.8 / +14.7
-shift    +1789.3 / +38.7     +2310.7 / +15.2
+func     +28.1 / +28.2       +329.3 / +11.9
+mbist    +28.1 / +28.2       +337.9 / +11.9
+capture  +1755.0 / +28.2     +2286.3 / +11.9
+shift    +1746.7 / +41.8     +2289.7 / +14.5
 =======  ==================  ==================
 
 SRAMs
@@ -99,14 +99,11 @@ therefore estimates.
 Layouts
 ~~~~~~~
 
-The views come from the layouts of run ``routed-second-pass``, the partition
-at commit ``f7c166c`` and the top at commit ``828e309``, which were signed off
-in run ``signoff-second-pass``. The sign-off's DRC deck ran on 306 of the
-die's 1,530 windows. The RTL has changed once since, at commit ``2ffec61``,
-which grants the most urgent decision request first and starts egress 14
-cycles after link, where the layouts have round-robin grants and a 12-cycle
-start. No port or pin moved, but the hand-off netlists and GDS do not contain
-the change.
+The views come from the layouts of run ``closure-clean``, both levels built
+from a clean checkout of commit ``7398841`` and signed off in that run. The
+RTL is that of commit ``2ffec61``, which grants the most urgent decision
+request first and starts egress 14 cycles after link. The sign-off's DRC deck
+ran on 306 of the top's 1,530 windows.
 
 Clocks
 ------
@@ -136,8 +133,8 @@ spread over the cycle. The order is not west to east. The scan clocks enter
 on the west edge and their latency grows eastward by 260 to 540 ps. In
 west-to-east order the whole spread would come out of the one gap between
 ``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps. At the flops
-the narrowest gap, from ``shift_p3`` to ``shift_top``, is 588 ps at SS and
-657 ps at FF against the 300 ps required (run ``signoff-second-pass``).
+the narrowest gap, from ``shift_p3`` to ``shift_top``, is 423 ps at SS and
+594 ps at FF against the 300 ps required (run ``closure-clean``).
 ``clk`` is held low through shift.
 
 Each clock domain root has a test clock multiplexer.
@@ -346,23 +343,23 @@ Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%
 inside a partition (from its M6 pins) and 1.9% in the top (from the bumps).
 The IR check on the final layouts, at TT and 0.7 V (run
-``signoff-second-pass``), read:
+``closure-clean``), read:
 
 =========  ========  ==========  ======  ======
 Level      Workload  Power (mW)  Drop    Limit
 =========  ========  ==========  ======  ======
-partition  func      43.16       0.151%  0.5%
-partition  shift     22.49       0.323%  0.5%
-top        func      208.95      1.696%  1.9%
-top        shift     118.37      1.177%  1.9%
+partition  func      42.96       0.200%  0.5%
+partition  shift     22.10       0.361%  0.5%
+top        func      207.99      1.703%  1.9%
+top        shift     115.21      1.178%  1.9%
 =========  ========  ==========  ======  ======
 
 The top's power includes the four partitions. The functional workload is
 64-byte packets at one per five cycles on every port, 30% held and 10%
 duplicated, with the switching activity of the gate-level workload run. The
 shift workload is continuous shift, all flops toggling in each cycle of their
-250 MHz clock. The sign-off's IR check read 1.483% at the top with
-207.8 mW.
+250 MHz clock. The sign-off's IR check read 1.490% at the top with
+206.9 mW and 0.199% in the partition with 43.1 mW.
 
 Scan test
 ---------
@@ -378,8 +375,8 @@ capture  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
 mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
 =======  ==============================================
 
-Each partition has 16 chains and the top 8, 72 chains with 53,894 flops in
-all (run ``signoff-second-pass``), and the chain lengths in a group are within
+Each partition has 16 chains and the top 8, 72 chains with 53,960 flops in
+all (run ``closure-clean``), and the chain lengths in a group are within
 5%. ``scan_in`` and ``scan_out`` bits 16p to 16p+15 belong to port p and bits
 64 to 71 to the top. A chain may invert, and the netlist shift test traces
 each chain's length and inversion from the netlist.
@@ -427,7 +424,7 @@ Pin             Dir    Function
 3. Keep ``mbist_en`` high. A controller makes ten passes over 256 words, so
    ``mbist_done`` rises 2,560 to 2,576 cycles of ``clk`` after ``mbist_en``
    (the netlist test's window). It rose after 2,567 cycles on the final
-   netlists (run ``signoff-second-pass``).
+   netlists (run ``closure-clean``).
 4. Read ``mbist_fail`` while ``mbist_done`` is high. Both are registered in
    the top's core domain, two stages behind the controllers.
 5. Leave BIST with ``rst_n`` low. The tables are cleared again after the

@@ -234,9 +234,10 @@ west edge and their latency grows toward the east by 260 to 540 ps. In
 west-to-east order the whole spread would come out of the one gap between
 ``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps against the 300 ps
 required. In the order above, neighbours in time are also near in place, and
-no gap loses more than their latency difference. On the final layouts the
-scan clocks reach the flops 205 ps (FF) to 628 ps (SS) after their edges, and the
-narrowest gap, from ``shift_p3`` to ``shift_top``, is 588 ps at SS.
+no gap loses more than their latency difference. On the final layouts (run
+``closure-clean``) the scan clocks reach the flops 244 ps (FF) to 783 ps (SS)
+after their edges, and the narrowest gap, from ``shift_p3`` to ``shift_top``,
+is 423 ps at SS.
 
 In shift every scan flop loads its ``SI`` input and never samples ``D``, so
 the functional paths, which between groups have only the 800 ps between

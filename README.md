@@ -12,81 +12,99 @@ scan and memory BIST of its 40 SRAMs.
 
 ![The routed top level: four partitions, the centre region with the flow-table SRAMs, the south corridor and the north band](doc/images/kapiti_rde_routed.png)
 
-The picture is the routed top of commit `828e309` (run `routed-second-pass`),
+The picture is the routed top of commit `7398841` (run `closure-clean`),
 drawn by `make doc/images/kapiti_rde_routed.png`.
 
 ## Status
 
-Both levels are routed at full size, with scan chains stitched, filled and
-streamed to GDS, and both have had a second whole `signoff run`. The
-partition `kapiti_port` is signed off: SIGNOFF PASS with `--record` on the
-routed layout of commit `f7c166c` (run `signoff-second-pass`). The top `kapiti_rde` is signed off too: SIGNOFF PASS with `--record` on the
-routed layout of commit `828e309` (29 checks passed, none pending), so the
-block is signed off at these two layouts.
+The block is signed off at one commit. `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `7398841`, with an empty build folder (run
+`closure-clean`), built both levels from RTL to GDS and the hand-off and gave
+SIGNOFF PASS at `kapiti_port` and at `kapiti_rde`, with the outline goals in,
+then passed every one of the project's own checks. Every figure below comes
+from that run unless its row says otherwise; `runs/closure-clean.rst`
+records it.
 
-The RTL is frozen at commit `156e708`, the last RTL change (the egress start
-rule). From here an RTL change needs a reason from a report, a review or a
-failing test, and is named in `runs/`.
+The RTL is frozen. Its last change is commit `2ffec61` (most urgent decision
+request first, egress start 14 cycles after link), made for a lost output
+cycle that the throughput run showed once it counted cycles exactly. An RTL
+change needs a reason from a report, a review or a failing test, and is named
+in `runs/`.
 
-Figures come from the run that each row names; the runs are described in
-`runs/`.
-
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| segment rate per stream | at most 1.0 cycle per segment | 1.000 | bench `throughput`, commit `156e708` | met |
-| decision rate per port | at most 5.0 cycles per packet | 3.854 | bench `decisions`, commit `156e708` | met |
-| first segment in to out | at most 20 cycles | 18 | bench `latency`, commit `156e708` | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% | `signoff-second-pass`, and the check in CI | met |
-| line and branch coverage | 90% | 100%, 100% | `signoff-second-pass` | met |
-| partition cells | 26,000 planned, 52,000 locked | 35,927 | `signoff-second-pass` | over plan |
-| top's own cells | 12,000 planned, 24,000 locked | 15,781 (25,191 after layout) | `signoff-second-pass` | over plan |
-| partition utilization | 53% | 53.0% at floorplan, 54.7% placed | `placement-gated` | met |
-| channels between partitions | at most 12 um | 11.93 um | `placement-gated` | met |
-| partition slack, every mode and corner | not negative | setup +23.7 ps, hold +14.6 ps | `signoff-second-pass` | met |
-| top slack, every mode and corner | not negative | setup +51.2 ps, hold +14.4 ps | `signoff-second-pass` | met |
-| flat timing across the hierarchy | not negative | func setup +43.7 ps at SS, hold +14.7 ps at FF | `signoff-second-pass` | met |
-| detailed-route markers | none | 0 and 0 | `routed-second-pass` | met |
-| hold buffers | under 10% of cell area | partition 4.83%, top 6.33% | `signoff-second-pass` | met |
-| SLVT share | at most 32% | partition 0.97%, top 5.14% | `signoff-second-pass` | met |
-| shift edges of five groups | 300 ps apart at SS and FF | 588 ps at SS, 657 ps at FF | `signoff-second-pass` | met |
-| static IR drop, partition | 0.5% at measured power | 0.151% func with 4 mW per SRAM, 0.323% shift | `signoff-second-pass` | met (estimate) |
-| static IR drop, top | 1.9% at measured power | 1.483% func (sign-off), own maps with bumps: 1.70% func, 1.18% shift | `signoff-second-pass` | met (estimate) |
-| scan chains | 16 per partition, 8 in the top, within 5% | 72 chains pass a shift through, 53,894 flops | `signoff-second-pass` | met |
-| memory BIST, 40 SRAMs | passes at core speed | passes on the final netlists, 2,567 cycles | `signoff-second-pass` | met |
-| equivalence, stitched partition | equal to RTL | equivalent | `make equiv` and the sign-off's `equiv` | met |
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| segment rate per stream | at most 1.0 cycle per segment, lost cycles counted | 1.00000, 0 cycles lost in the window and in 19 collisions | met |
+| decision rate per port | at most 5.0 cycles per packet | 3.839 | met |
+| first segment in to out | at most 20 cycles without contention | 20 | met, no margin |
+| mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% (partition 100%, 100%) | met |
+| line and branch coverage | 90% | 100%, 100% | met |
+| partition cells | 26,000 planned, 52,000 locked | 36,006 | over plan |
+| top's own cells | 12,000 planned, 24,000 locked | 15,944 (27,061 after layout) | over plan |
+| outline, partition | at most 24,700 um2 | 24,681 um2 | met |
+| outline, top | at most 146,800 um2 | 146,677 um2 | met |
+| partition slack, every mode and corner | not negative | setup +64.3 ps, hold +2.6 ps (shift, FF) | met |
+| top slack, every mode and corner | not negative | setup +34.1 ps, hold +14.1 ps | met |
+| flat timing across the hierarchy | not negative | worst setup +28.1 ps (func, SS), worst hold +11.9 ps (func, FF); shift +1,746.7 ps and +14.5 ps | met |
+| detailed-route markers | none | 0 and 0 | met |
+| hold buffers | under 10% of cell area | partition 2.84%, top 9.96% | met, little margin |
+| SLVT share | at most 32% | partition 0.75%, top 3.82% | met |
+| shift edges of five groups | 300 ps apart at SS and FF | 423 ps at SS, 594 ps at FF | met |
+| static IR drop, partition | 0.5% at measured power | sign-off 0.199% func (43.1 mW); own maps 0.200% func, 0.361% shift | met (estimate) |
+| static IR drop, top | 1.9% at measured power | sign-off 1.490% func (206.9 mW); own maps 1.703% func, 1.178% shift | met (estimate) |
+| scan chains | 16 per partition, 8 in the top, within 5% | 72 chains pass a shift through, 53,960 flops | met |
+| memory BIST, 40 SRAMs | passes at core speed, each SRAM's fault seen | passes on the final netlists in 2,567 cycles; a stuck bit in each of the 40 alone fails it (`make sim-mbist-faults-all` on the run's netlists) | met |
+| equivalence, stitched partition | equal to RTL | equivalent (the sign-off's `equiv`) | met |
 
 Nothing is open in `signoff/pending`, which lists the sign-off's open items
 under their keys and the project's own checks under keys without a colon.
 
 Noticed and not settled:
 
-- The partition is 38% over its planned 26,000 cells. The plan's flop tables
-  alone hold about 13,000 bits, and the smallest accepted held table (16
-  entries) was chosen. The partition's outline grew to 168.48 x 145.53 um and
-  the strip to 839.00 x 173.88 um, against 145 x 125 and 725 x 145 um; the
-  top's south corridor is 18 um, since 12 um overflowed.
-- The egress start of 12 cycles absorbs three cycles of bank contention at
-  the inner ports and one at the outer ports. Contention beyond that still
-  costs an output cycle: over 40 seeds of the bench, two lost one cycle each,
-  which the bench's three decimals round away.
-- In shift the top's constraints disable the scan flops' data checks. The
-  partition's own shift constraints keep them.
-- At the top the placement gate finds unconstrained endpoints (the
-  partitions' `rst_n` pins, and in shift the stream ports that the partitions
-  drive, since the partition's timing view is written from its func SDC
-  alone), so the landing checks run the gate on the partition only. The
-  sign-off at the top times the partitions by that view, so the paths
-  between the top and the partitions' flops in shift are timed only by the
-  flat timing check.
-- Three mutants survive, for reasons given in `runs/mutant-build.rst`.
+- Four ports asking one bank in one grant slot still cost one output cycle
+  at the port granted last: the fourth grant comes six cycles after the
+  first, and the inner ports' egress start holds five. `+test=collide4`
+  shows it (2 cycles lost in its two collisions) and is not in the bench's
+  list. Over 200 seeds of the throughput and collision runs (`make
+  bench-seeds`, commit `61746a4`) no cycle was lost. The uncontended latency
+  is now exactly the limit of 20 cycles.
+- The top's hold buffers are 9.96% of its cell area against the limit of
+  10%. The routed repair at a 15 ps margin inserted 4,461 of the 5,364, for
+  257 endpoints, against 2,317 for 161 endpoints on the layout of `828e309`.
+  The cause of the rise was not found.
+- The partition's worst hold slack is +2.6 ps, in shift at FF on a path
+  from `scan_in` to the first flop of a chain, against the port budget of its
+  own shift constraints. The flat timing check, which times the real path
+  from the top, meets shift hold with +14.5 ps at FF.
+- The top's sign-off times the partitions by their functional Liberty views,
+  so the shift paths between the top and the partitions' flops are timed only
+  by the flat timing check. A view with both clocks was tried and failed in
+  shift for reasons that the plan's clocking section gives. For the same
+  reason the landing checks run the placement gate on the partition only.
+- The partition is 38% over its planned 26,000 cells (36,006), and its
+  outline is 24,681 um2 against the goal of 24,700. The top's south corridor
+  is 18 um, since 12 um overflowed.
+- The partition's functional drop depends on where the SRAM halo edge falls
+  against the rows: a loaded VSS rail above the SRAM stacks had no via stack
+  on the layout of `d1062f9` (0.406%), and has one now. The grid does not
+  guarantee it ("Partition functional IR drop" in `runs/`).
+- The top's own IR map models each partition copy as one node at its centre,
+  and its functional worst point lies on that node, so the top's own
+  functional figure rests on that simplification.
+- The top's BIST controller samples `mbist_en` without a synchronizer, and the
+  register clock's test multiplexer is a plain AO22 cell, so `reg_clk` should
+  be low when `test_mode` changes; the integration notes say both.
 - The SRAMs have a typical timing view only and no layout; their paths,
-  power and IR drop are estimates. The partition's functional drop fell from
-  0.410% to 0.151% between two layouts of the same grid. The SRAMs' power
-  does reach the grid (at 100 mW an SRAM the shift drop is 3.77%), and the
-  cause of the change was not looked into.
+  power and IR drop are estimates.
 - The top's IR check takes its bump rows on every fourth M8 strap. Its
-  strap check fails on bumps 30 um apart (at M9, `check-ir-bumps-fails`),
-  but the choice of M8 rows itself has not been seen to fail.
+  strap check fails on bumps 30 um apart, but the choice of M8 rows itself
+  has not been seen to fail.
+- `make signoff` runs the four drop analyses twice, once for the hand-off and
+  once in `own-checks`, which adds about ten minutes.
+- The project's simulator and the sign-off's bench runs give different
+  decision figures for the same seed (3.876 and 3.839), most likely from
+  different random streams. It was not looked into.
+- Three mutants survive at the top, for reasons given in
+  `runs/mutant-build.rst`.
 
 ## Layout of the repository
 
@@ -100,7 +118,7 @@ Noticed and not settled:
 | `scripts/` | the floorplan and scan check, and the landing checks |
 | `tools/` | everything that names the team's tools: see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the design review, the integration notes and the hand-off's contents list |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and checking
@@ -116,13 +134,15 @@ level off.
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan, power grid, scan swap, placement and stitching of both levels |
 | `make backend` | clock trees, routing, routed repair, fill, GDS and the partition's views |
-| `make handoff` | the hand-off files under `build/handoff`: GDS, netlists, LEF, Liberty and SPEF at three corners, and an SDC for each mode |
-| `make signoff` | both levels to GDS and the hand-off, `signoff run` on the partition and the top, then the project's own checks (`sim-netlist`, `own-checks`) |
+| `make handoff` | the hand-off under `build/handoff`, a folder for each level: GDS, netlists, LEF, Liberty and SPEF at three corners, an SDC for each mode, the static IR drop maps of both workloads, and the top's pin order for the north and south neighbours (`doc/handoff_contents.txt` lists every file) |
+| `make signoff` | both levels to GDS and the hand-off, `signoff run` on the partition and the top, then the project's own checks (`sim-netlist`, `own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make equiv` | the scan-stitched partition against its RTL |
 | `make early` | `signoff run --early` on each level |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets |
 | `make sim-netlist` | shift through every chain, four-state reset and memory BIST on the final netlists |
-| `make own-checks` | flat timing, shift edges, SLVT share, hold buffers and IR maps (the functional map runs `make sim-activity` first) |
+| `make own-checks` | flat timing, shift edges, SLVT share, hold buffers, IR maps (the functional map runs `make sim-activity` first), the pin order against the floorplan and the hand-off against its contents list |
+| `make bench-seeds` | the throughput and collision runs over 200 seeds, failing on any lost cycle (not in `make check`) |
+| `make sim-mbist-faults-all` | a stuck bit in each of the 40 SRAMs alone, where BIST must fail in that SRAM's group and lane (not in `make check`) |
 | `make sim-faults own-checks-fail sim-activity-fails` | each own check on its bad input, where it must fail |
 
 `make check` runs, and prints one line per step and a count at the end:
