@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began.
 Each finding below has a failing case that was worked through the plan, and
 the plan was changed. A second review of the revised plan added the cases S1
 to S5. The last column names the testbench run, layout check or sign-off
-check that covers the case.
+check that covers the case. Figures on the final layouts come from run
+``closure-clean``.
 
 =====  ==========================================  ========  ===============================================  ==========================================
 Case   Failing case                                Severity  Fix                                              Covered by

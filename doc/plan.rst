@@ -269,8 +269,8 @@ shift failed for reasons that the view can't mend:
   partition groups have no register at the top, so their budgets start at
   the ideal edge. In that slack run ``scan_in`` missed hold at the
   partitions by up to 197 ps at SS and 159 ps at FF, while the flat check,
-  which sees the partitions' flops, meets shift hold with 38.7 ps at SS
-  (Second whole sign-off, "Before and after").
+  which sees the partitions' flops, met shift hold with 38.7 ps at SS on
+  those layouts (Second whole sign-off, "Before and after").
 - The partitions' ``scan_clk`` pins become register clock pins, which the
   constrained check found without a clock in the functional, capture and
   memory test modes, since the top gives ``scan_clk`` no clock and no
@@ -356,9 +356,12 @@ top's input port buffers.
 A partition's outline follows from 53% utilization, counting standard cells
 (at their scan twins' area) and the eight SRAMs (5,618 um2) over the core
 area. The plan's estimate of 26,000 cells gave about 145 x 125 um. The
-synthesized partition has 35,538 cells (7,017 um2), which gives a core of
-166.32 x 143.37 um at the same aspect ratio. The strip is then
-839.00 x 173.88 um, the height being the partition, the corridor and the
+synthesized partition had 35,538 cells (7,017 um2) at the first layout,
+which gave a core of 166.32 x 143.37 um at the same aspect ratio and a strip
+of 839.00 x 173.88 um. At the frozen RTL (36,006 cells, run
+``closure-clean``) the partition's die is 168.97 x 146.07 um (24,681 um2,
+against the outline goal of 24,700) and the strip 840.94 x 174.42 um
+(146,677 um2, goal 146,800), the height being the partition, the corridor and the
 band, and the width the partitions, the channels and a centre of 132.9 um
 set by the two facing SRAM pairs. Its eight SRAMs stand in four columns
 of two, each pair of columns facing a shared channel that carries the 256-bit
