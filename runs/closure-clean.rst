@@ -66,6 +66,26 @@ chain against its own shift port budget. Its layout is the same as on commit
 ``2ffec61``, where the partition's run read the same slack before the shift
 data checks were disabled.
 
+Release
+-------
+
+Run ``release-1.0``: ``signoff run --release`` at both levels on the layouts
+of this run, in the same clone, each with its own ``--out`` and 6 cores, the
+two side by side (about an hour). The top's ``levels`` check read the
+partition's whole run above.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kapiti_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kapiti_rde: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both reports equals this run's, apart from the RTL
+simulation's own run time.
+
 Own checks
 ----------
 

@@ -51,4 +51,5 @@ Records:
 - ``partition-ir-drop.rst``: why the partition's functional drop fell from
   0.406% to 0.151%, and the workload window against its short-window peak.
 - ``closure-clean.rst``: both levels signed off by one ``make signoff`` from
-  a clean checkout of one commit, and the findings fixed before it.
+  a clean checkout of one commit, the findings fixed before it, and the
+  release sign-off (run ``release-1.0``) on its layouts.

@@ -15,6 +15,19 @@ scan and memory BIST of its 40 SRAMs.
 The picture is the routed top of commit `7398841` (run `closure-clean`),
 drawn by `make doc/images/kapiti_rde_routed.png`.
 
+## Release 1.0
+
+Release 1.0 is commit `7398841`, signed off. Its layouts were built by `make
+signoff` from a clean checkout of that commit (run `closure-clean`), and
+`signoff run --release` then gave SIGNOFF PASS on those layouts at
+`kapiti_port` (29 passed) and `kapiti_rde` (30 passed), with nothing open and
+every figure equal to the closure run's (run `release-1.0`). The shift
+simulation through all 72 chains, memory BIST of all 40 SRAMs and the
+four-state reset simulation passed on the release netlists in the same run.
+Commits after it change only documents, the runs and `scripts/bench_seeds.sh`.
+The hand-off is built by `make handoff` and listed in
+`doc/handoff_contents.txt`; the integration notes are `doc/integration.rst`.
+
 ## Status
 
 The block is signed off at one commit. `make signoff SIGNOFF_FLAGS=--record`
