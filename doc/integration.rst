@@ -227,22 +227,22 @@ sign-off's port settings.
 Pins
 ----
 
-The outline is 840.294 x 174.420 um. Positions below are pin centres in the
-routed top's DEF (run ``routed-second-pass``). Stream inputs lie on the north
+The outline is 840.942 x 174.420 um. Positions below are pin centres in the
+routed top's DEF (run ``closure-clean``). Stream inputs lie on the north
 edge and stream outputs on the south edge, on M5. ``clk`` and ``rst_n`` enter
 on the north edge over the centre, also on M5. The register port and the test
 pins lie on the west edge on M4. The east edge has no pin.
 
 The partitions stand at y = 19.200 um, above the 18 um corridor of the south
-edge, with the centre region between 356.628 and 489.540 um.
+edge, with the centre region between 356.982 and 489.906 um.
 
 ===========  ===========  =========  =========
 Instance     Orientation  West (um)  East (um)
 ===========  ===========  =========  =========
-``u_port0``  R0           7.104      175.908
-``u_port1``  R0           187.824    356.628
-``u_port2``  MY           489.540    658.344
-``u_port3``  MY           670.260    839.064
+``u_port0``  R0           7.104      176.070
+``u_port1``  R0           188.016    356.982
+``u_port2``  MY           489.906    658.872
+``u_port3``  MY           670.818    839.784
 ===========  ===========  =========  =========
 
 North edge, west to east:
@@ -250,14 +250,14 @@ North edge, west to east:
 ====================  ================================================================================
 x (um)                Pins
 ====================  ================================================================================
-8.460 to 174.540      ``in0_tdata[0]`` to ``[255]``, ``in0_tkeep[0]`` to ``[31]``, ``in0_tlast``,
+8.460 to 174.732      ``in0_tdata[0]`` to ``[255]``, ``in0_tkeep[0]`` to ``[31]``, ``in0_tlast``,
                       ``in0_tuser[0]`` to ``[9]``, ``in0_tvalid``, ``in0_tready``
-189.180 to 355.260    ``in1`` in the same order
-389.868               ``clk``
-456.300               ``rst_n``
-490.908 to 656.988    ``in2_tready``, ``in2_tvalid``, ``in2_tuser[9]`` to ``[0]``, ``in2_tlast``,
+189.372 to 355.644    ``in1`` in the same order
+390.204               ``clk``
+456.636               ``rst_n``
+491.244 to 657.516    ``in2_tready``, ``in2_tvalid``, ``in2_tuser[9]`` to ``[0]``, ``in2_tlast``,
                       ``in2_tkeep[31]`` to ``[0]``, ``in2_tdata[255]`` to ``[0]``
-671.628 to 837.708    ``in3`` in the same order as ``in2``
+672.156 to 838.428    ``in3`` in the same order as ``in2``
 ====================  ================================================================================
 
 South edge, west to east:
@@ -265,12 +265,12 @@ South edge, west to east:
 ====================  ================================================================================
 x (um)                Pins
 ====================  ================================================================================
-8.460 to 174.588      ``out0_tdata[0]`` to ``[255]``, ``out0_tkeep[0]`` to ``[31]``, ``out0_tlast``,
+8.460 to 174.732      ``out0_tdata[0]`` to ``[255]``, ``out0_tkeep[0]`` to ``[31]``, ``out0_tlast``,
                       ``out0_tuser[0]`` to ``[26]``, ``out0_tvalid``, ``out0_tready``
-189.180 to 355.308    ``out1`` in the same order
-490.860 to 656.988    ``out2_tready``, ``out2_tvalid``, ``out2_tuser[26]`` to ``[0]``, ``out2_tlast``,
+189.372 to 355.644    ``out1`` in the same order
+491.244 to 657.516    ``out2_tready``, ``out2_tvalid``, ``out2_tuser[26]`` to ``[0]``, ``out2_tlast``,
                       ``out2_tkeep[31]`` to ``[0]``, ``out2_tdata[255]`` to ``[0]``
-671.580 to 837.708    ``out3`` in the same order as ``out2``
+672.156 to 838.428    ``out3`` in the same order as ``out2``
 ====================  ================================================================================
 
 West edge, north to south:
