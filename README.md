@@ -68,6 +68,10 @@ in `runs/`.
 | memory BIST, 40 SRAMs | passes at core speed, each SRAM's fault seen | passes on the final netlists in 2,567 cycles; a stuck bit in each of the 40 alone fails it (`make sim-mbist-faults-all` on the run's netlists) | met |
 | equivalence, stitched partition | equal to RTL | equivalent (the sign-off's `equiv`) | met |
 
+The landing checks (`make check` through the continuous integration's
+script, with an empty home folder) passed on a clean clone of commit
+`42964bf` in 15 minutes, 10 passed and none failed.
+
 Nothing is open in `signoff/pending`, which lists the sign-off's open items
 under their keys and the project's own checks under keys without a colon.
 
