@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. scripts hold_paths.tcl]
 
 read_db $results/place.odb
 read_constraints
@@ -57,6 +58,8 @@ report_corners tree
 # timing repair
 repair_constant_nets
 repair_timing -setup
+estimate_parasitics -placement
+hold_paths_stage cts_before $hold_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
@@ -64,6 +67,7 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 report_corners cts
+hold_paths_stage cts_after $hold_margin
 foreach scene $scenes {
   report_clock_skew -scenes $scene
   report_clock_latency -scenes $scene -include_internal_latency

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. scripts hold_paths.tcl]
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
@@ -23,11 +24,14 @@ report_corners groute
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup
+estimate_parasitics -global_routing
+hold_paths_stage route_before $hold_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners repair
+hold_paths_stage route_after $hold_margin
 
 # antennas
 # The kit's technology LEF states no antenna rules and the library has no
