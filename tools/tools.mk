@@ -2,6 +2,8 @@
 THREADS ?= 4
 SYNTH   := gatesyn
 PNR     := laypnr -no_init -no_splash -exit -threads $(THREADS)
+# options of the place-and-route tool's own, read by the layout stages
+PNR_SETTINGS := tools/pnr_settings.tcl
 SIM     := poppy sim
 EQUIV   := eqcheck
 
