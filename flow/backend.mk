@@ -6,14 +6,14 @@ PYTHON_EXE ?= python3
 backend_default_goal := $(.DEFAULT_GOAL)
 backend_port := $(LAYOUT_BUILD)/kapiti_port
 backend_rde := $(LAYOUT_BUILD)/kapiti_rde
-backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)
+backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(PNR_SETTINGS) $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)
 
 # run a stage script: $(1) script, $(2) level, $(3) log name, $(4) more variables
 # Each run appends its wall time to the level's times.txt.
 define backend_run
 	@mkdir -p $(LAYOUT_BUILD)/$(2)
 	@start=$$(date +%s); \
-	env $(4) LEVEL=$(2) RESULTS=$(LAYOUT_BUILD)/$(2) LAYOUT_BUILD=$(LAYOUT_BUILD) THREADS=$(THREADS) \
+	env $(4) LEVEL=$(2) RESULTS=$(LAYOUT_BUILD)/$(2) LAYOUT_BUILD=$(LAYOUT_BUILD) THREADS=$(THREADS) PNR_SETTINGS=$(PNR_SETTINGS) \
 	  SDC=$(CONSTRAINTS)/$(2)/func.sdc $(PNR) $(1) > $(LAYOUT_BUILD)/$(2)/$(3).log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/$(2)/$(3).log; exit 1; }; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_BUILD)/$(2)/times.txt

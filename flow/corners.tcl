@@ -2,6 +2,10 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] $level.tcl]
+# a level may repair more modes on its extracted layout than before
+if {[info exists stage] && $stage eq "eco" && [info exists eco_repair_modes]} {
+  set repair_modes $eco_repair_modes
+}
 
 # Setup is repaired at the slow corner and hold at the fast one, in the same session.
 set corners {SS FF}
@@ -88,12 +92,23 @@ proc read_constraints {} {
   }
 }
 
+# the place-and-route tool's own options (PNR_SETTINGS)
+if {![info exists ::env(PNR_SETTINGS)]} {
+  error "PNR_SETTINGS names no file: run the stage through make"
+}
+source $::env(PNR_SETTINGS)
+
 # hold repair, with the level's delay cells where it frees them
+# Only ends under the margin are repaired ($::pnr_hold_options). Left to
+# itself the repair also pads ends that meet the margin: at the top's routed
+# repair of release 1.0 that put about 3,500 delay cells on some 1,250 output
+# ports with 15 to 60 ps of hold slack, and left them at 73 ps and more
+# (runs/hold-buffers.rst).
 proc repair_hold {margin} {
   if {[info exists ::hold_delay_cells]} {
     unset_dont_use $::hold_delay_cells
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::pnr_hold_options
   if {[info exists ::hold_delay_cells]} {
     set_dont_use $::hold_delay_cells
   }
@@ -101,7 +116,10 @@ proc repair_hold {margin} {
 
 # Nets behind the test ports are constant in every mode, so no repair sees
 # their slew, which sign-off still reads. One design repair runs with the
-# ports' case analysis taken off.
+# ports' case analysis taken off. The buffers and inverters of those nets
+# are then kept as sized: later setup repair saw no slew on them and took
+# the scan enable's driver from BUFx5 down to BUFx2, which left 19 scan
+# enable pins at 386 ps against 320 in a trial of release 1.1.
 proc repair_constant_nets {} {
   if {![info exists ::repair_modes]} {
     return
@@ -114,6 +132,46 @@ proc repair_constant_nets {} {
   estimate_parasitics -placement
   repair_design
   read_constraints
+  set kept [constant_tree_cells]
+  if {[llength $kept]} {
+    set_dont_touch [get_cells $kept]
+  }
+  puts "buffers of the test ports' nets kept as sized: [llength $kept]"
+}
+
+# the buffers and inverters that the test ports drive, directly or through others
+proc constant_tree_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $::test_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set found {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend found [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
 }
 
 proc report_corners {stage} {

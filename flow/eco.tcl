@@ -1,3 +1,4 @@
+set stage eco
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $results/route.odb
@@ -18,7 +19,11 @@ extract_parasitics -for_timing {*}$extraction
 report_corners routed
 report_check_types -max_slew -max_capacitance -violators
 
-repair_routed_timing -hold_margin $eco_hold_margin -extract_args $extraction
+set hold_args $::pnr_hold_options
+if {[info exists eco_setup_margin]} {
+  lappend hold_args -setup_margin $eco_setup_margin
+}
+repair_routed_timing -hold_margin $eco_hold_margin -hold_args $hold_args -extract_args $extraction
 report_corners eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -43,8 +43,25 @@ set pin_sides [list \
 
 # routed repair
 # Flat timing reads hold inside the partition 4 to 6 ps worse than the
-# partition alone, so the routed layout keeps 10 ps.
-set eco_hold_margin 10
+# partition alone, and sign-off read the SRAM input paths 1.9 ps below the
+# flow's own extraction (8.5 against 10.4 ps at FF in a trial of release
+# 1.1), so the routed layout keeps 13 ps.
+set eco_hold_margin 13
+# The configuration inputs reach u_regs by paths that bind both setup and
+# hold. Padded for the 13 ps, they took the functional setup slack from
+# +67.0 to +47.8 ps in that trial; the routed hold repair now keeps 65 ps of
+# setup slack where it can (release 1.0 signed off with +64.3 ps).
+set eco_setup_margin 65
+# The tree and global-route repairs see the functional mode alone. The
+# shift paths from scan_in, whose port budget counts from the shift tree's
+# mean arrival, then got hold cells only where the functional budget asked
+# for them, and sign-off read +2.6 ps at FF in release 1.0. The routed
+# repair on extraction also sees shift mode. Repairing shift and capture
+# from the tree on padded the configuration inputs for functional hold in
+# a way the functional session did not, and cost the functional setup
+# slack 50 ps (runs/hold-buffers.rst).
+set eco_repair_modes {func shift}
+set test_ports {test_mode scan_en mbist_en}
 
 # routing and rows
 set min_layer M2
