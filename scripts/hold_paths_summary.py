@@ -5,7 +5,9 @@ the count of endpoints under the margin before a repair, their worst slack, the
 mean launch and capture latencies, data delay and pessimism removed, and the
 hold cells on the same endpoints' paths after it.
 
-usage: hold_paths_summary.py BEFORE.tsv AFTER_SAME.tsv
+usage: hold_paths_summary.py BEFORE.tsv AFTER_SAME.tsv [--rst]
+
+--rst prints the table as reStructuredText.
 
 AFTER_SAME.tsv is the list that times the endpoints of BEFORE.tsv again after
 the repair (hold_paths_*_after_same.tsv). The hold cells are those on each
@@ -48,8 +50,11 @@ def path_class(row):
 
 
 def main():
-    if len(sys.argv) != 3:
+    rst = "--rst" in sys.argv[1:]
+    args = [a for a in sys.argv[1:] if a != "--rst"]
+    if len(args) != 2:
         sys.exit(__doc__)
+    sys.argv[1:] = args
     before = read(sys.argv[1])
     after = {(r["scene"], r["end"]): r for r in read(sys.argv[2])}
     if not before:
@@ -61,8 +66,8 @@ def main():
     groups = defaultdict(list)
     for row in before:
         groups[(row["scene"], path_class(row), row["start_clock"] + ">" + row["end_clock"])].append(row)
-    header = ("scene", "class", "clocks", "ends", "worst", "launch", "capture", "data", "crpr", "after", "cells")
-    print("%-10s %-34s %-20s %5s %6s %7s %7s %6s %5s %6s %5s" % header)
+    header = ["Scene", "Class", "Clocks", "Ends", "Worst", "Launch", "Capture", "Data", "CRPR", "After", "Cells"]
+    lines = []
     totals = defaultdict(int)
     for key in sorted(groups, key=lambda k: (k[0], -len(groups[k]))):
         rows = groups[key]
@@ -70,10 +75,23 @@ def main():
         later = [after[(r["scene"], r["end"])] for r in rows]
         cells = sum(int(r["hold_cells"]) for r in later) - sum(int(r["hold_cells"]) for r in rows)
         totals[key[0]] += len(rows)
-        print("%-10s %-34s %-20s %5d %6.1f %7.1f %7.1f %6.1f %5.1f %6.1f %5d" % (
-            key[0], key[1], key[2], len(rows), min(float(r["slack_ps"]) for r in rows),
-            mean("launch_latency_ps"), mean("capture_latency_ps"), mean("data_delay_ps"), mean("crpr_ps"),
-            min(float(r["slack_ps"]) for r in later), cells))
+        lines.append([key[0], key[1], key[2], "%d" % len(rows), "%.1f" % min(float(r["slack_ps"]) for r in rows),
+                      "%.1f" % mean("launch_latency_ps"), "%.1f" % mean("capture_latency_ps"),
+                      "%.1f" % mean("data_delay_ps"), "%.1f" % mean("crpr_ps"),
+                      "%.1f" % min(float(r["slack_ps"]) for r in later), "%d" % cells])
+    widths = [max(len(row[i]) for row in lines + [header]) for i in range(len(header))]
+    def fmt(row):
+        return "  ".join(cell.ljust(w) if i < 3 else cell.rjust(w) for i, (cell, w) in enumerate(zip(row, widths))).rstrip()
+    rule = "  ".join("=" * w for w in widths)
+    if rst:
+        print(rule)
+    print(fmt(header))
+    print(rule if rst else "")
+    for row in lines:
+        print(fmt(row))
+    if rst:
+        print(rule)
+        return
     print("endpoints by scene: " + ", ".join("%s %d" % item for item in sorted(totals.items())))
     print("distinct endpoints: %d" % len({r["end"] for r in before}))
 
