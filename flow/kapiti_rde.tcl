@@ -48,11 +48,12 @@ set pins_centre {clk rst_n}
 # modes repaired after the clock tree, and the routed repair
 set repair_modes {func shift capture}
 set test_ports {test_mode scan_en mbist_en}
-# The routed repair on extraction keeps the 15 ps of the earlier repairs.
-# With 5 ps, release 1.0's top read +14.1 ps of hold at sign-off only because
-# the routed repair had padded ends that met its margin; repairing only the
-# ends that miss left +7.3 ps after routing (runs/hold-buffers.rst).
-set eco_hold_margin 15
+# Release 1.0's top read +14.1 ps of hold at sign-off with a routed repair on
+# extraction at 5 ps, only because the repair on global routes had padded
+# ends that met its margin. Repairing only the ends that miss, a repair at
+# 15 ps read +15.1 ps on the flow's extraction and +12.5 ps at sign-off, on
+# an SRAM input (run hold-trial-g, runs/hold-buffers.rst), so it keeps 18 ps.
+set eco_hold_margin 18
 
 # Repair in three modes put 4,000 buffers (10% of the cell area) on hold,
 # most of them on scan paths between flops whose clocks the tree balances
