@@ -6,7 +6,7 @@ Each finding below has a failing case that was worked through the plan, and
 the plan was changed. A second review of the revised plan added the cases S1
 to S5. The last column names the testbench run, layout check or sign-off
 check that covers the case. Figures on the final layouts come from run
-``closure-clean``.
+``closure-1.1`` (release 1.1).
 
 =====  ==========================================  ========  ===============================================  ==========================================
 Case   Failing case                                Severity  Fix                                              Covered by
@@ -37,10 +37,10 @@ R7     ``scan_en`` switching the clock muxes       medium    ``scan_en`` and ``t
                                                              tester's pulses                                  ``scan_en`` edges: 72 chains pass
 R8     East SRAM pairs faced away from their       high      The west column of each pair is mirrored, the    floorplan check in CI: each macro's pin
        channel                                               east column is not                               edge faces its pair's channel
-R9     Shift offsets in west-to-east order left    medium    Offsets 0, 0.8, 1.6, 2.4 and 3.2 ns for p0, p2,  shift edge check at SS and FF: 423 and
+R9     Shift offsets in west-to-east order left    medium    Offsets 0, 0.8, 1.6, 2.4 and 3.2 ns for p0, p2,  shift edge check at SS and FF: 430 and
        260 ps between two groups' edges                      p3, top and p1                                   594 ps apart on the final layouts
 R10    SRAM clocks running in shift drew about     medium    Each SRAM wrapper gates the SRAM clock off       shift IR drop on the final layouts at
-       0.8 mW per SRAM                                       while ``test_mode`` and ``scan_en`` are high     0.5 mW an SRAM: 0.36% and 1.18%
+       0.8 mW per SRAM                                       while ``test_mode`` and ``scan_en`` are high     0.5 mW an SRAM: 0.32% and 1.11%
 S1     Egress freed the newest page while its      high      A page is freed only once egress holds its       ``order``: slow input, ``out_tready``
        successor was unknown; a stalled output               successor pointer, or when it is the packet's    low for several cycles after egress
        let ingress take it again for the same                last page                                        catches up, every segment out intact

@@ -99,9 +99,9 @@ therefore estimates.
 Layouts
 ~~~~~~~
 
-The views come from the layouts of run ``closure-clean``, both levels built
-from a clean checkout of commit ``7398841`` and signed off in that run. The
-RTL is that of commit ``2ffec61``, which grants the most urgent decision
+The views come from the layouts of run ``closure-1.1`` (release 1.1), both
+levels built from a clean checkout of commit ``732c6fc`` and signed off in
+that run. The RTL is that of commit ``2ffec61``, which grants the most urgent decision
 request first and starts egress 14 cycles after link. The sign-off's DRC deck
 ran on 306 of the top's 1,530 windows.
 
@@ -133,8 +133,8 @@ spread over the cycle. The order is not west to east. The scan clocks enter
 on the west edge and their latency grows eastward by 260 to 540 ps. In
 west-to-east order the whole spread would come out of the one gap between
 ``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps. At the flops
-the narrowest gap, from ``shift_p3`` to ``shift_top``, is 423 ps at SS and
-594 ps at FF against the 300 ps required (run ``closure-clean``).
+the narrowest gap, from ``shift_p3`` to ``shift_top``, is 430 ps at SS and
+594 ps at FF against the 300 ps required (run ``closure-1.1``).
 ``clk`` is held low through shift.
 
 Each clock domain root has a test clock multiplexer.
@@ -228,7 +228,7 @@ Pins
 ----
 
 The outline is 840.942 x 174.420 um. Positions below are pin centres in the
-routed top's DEF (run ``closure-clean``). Stream inputs lie on the north
+routed top's DEF (run ``closure-1.1``; release 1.0's are the same). Stream inputs lie on the north
 edge and stream outputs on the south edge, on M5. ``clk`` and ``rst_n`` enter
 on the north edge over the centre, also on M5. The register port and the test
 pins lie on the west edge on M4. The east edge has no pin.
@@ -343,15 +343,15 @@ Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%
 inside a partition (from its M6 pins) and 1.9% in the top (from the bumps).
 The IR check on the final layouts, at TT and 0.7 V (run
-``closure-clean``), read:
+``closure-1.1``), read:
 
 =========  ========  ==========  ======  ======
 Level      Workload  Power (mW)  Drop    Limit
 =========  ========  ==========  ======  ======
-partition  func      42.96       0.200%  0.5%
-partition  shift     22.10       0.361%  0.5%
-top        func      207.99      1.703%  1.9%
-top        shift     115.21      1.178%  1.9%
+partition  func      42.90       0.200%  0.5%
+partition  shift     21.98       0.317%  0.5%
+top        func      207.84      1.700%  1.9%
+top        shift     114.95      1.114%  1.9%
 =========  ========  ==========  ======  ======
 
 The top's power includes the four partitions. The functional workload is
@@ -376,7 +376,7 @@ mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
 =======  ==============================================
 
 Each partition has 16 chains and the top 8, 72 chains with 53,960 flops in
-all (run ``closure-clean``), and the chain lengths in a group are within
+all (run ``closure-1.1``), and the chain lengths in a group are within
 5%. ``scan_in`` and ``scan_out`` bits 16p to 16p+15 belong to port p and bits
 64 to 71 to the top. A chain may invert, and the netlist shift test traces
 each chain's length and inversion from the netlist.
@@ -424,7 +424,7 @@ Pin             Dir    Function
 3. Keep ``mbist_en`` high. A controller makes ten passes over 256 words, so
    ``mbist_done`` rises 2,560 to 2,576 cycles of ``clk`` after ``mbist_en``
    (the netlist test's window). It rose after 2,567 cycles on the final
-   netlists (run ``closure-clean``).
+   netlists (run ``closure-1.1``).
 4. Read ``mbist_fail`` while ``mbist_done`` is high. Both are registered in
    the top's core domain, two stages behind the controllers.
 5. Leave BIST with ``rst_n`` low. The tables are cleared again after the

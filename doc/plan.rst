@@ -235,9 +235,9 @@ west-to-east order the whole spread would come out of the one gap between
 ``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps against the 300 ps
 required. In the order above, neighbours in time are also near in place, and
 no gap loses more than their latency difference. On the final layouts (run
-``closure-clean``) the scan clocks reach the flops 244 ps (FF) to 783 ps (SS)
+``closure-1.1``) the scan clocks reach the flops 251 ps (FF) to 791 ps (SS)
 after their edges, and the narrowest gap, from ``shift_p3`` to ``shift_top``,
-is 423 ps at SS.
+is 430 ps at SS.
 
 In shift every scan flop loads its ``SI`` input and never samples ``D``, so
 the functional paths, which between groups have only the 800 ps between
@@ -287,6 +287,34 @@ the reset synchronizers' test-mode bypass.
 selects the clock multiplexers. Each SRAM wrapper stops the SRAM clock while
 ``test_mode`` and ``scan_en`` are high, so that an SRAM draws only leakage in
 shift.
+
+Hold repair
+-----------
+
+Hold is repaired at FF in every mode that a level repairs, and only at the
+ends under the margin: the repair left to itself also padded ends that met
+it, which in release 1.0 put about 3,500 delay cells on the top's output
+ports (runs, "Hold buffers at the top"). The margins:
+
+==============================  =========================  =================
+Repair                          Partition                  Top
+==============================  =========================  =================
+after the clock tree            15 ps, func                15 ps, func, shift, capture
+on global routes                15 ps, func                15 ps, func, shift, capture
+routed, on extraction           13 ps, func and shift      18 ps, func, shift, capture
+==============================  =========================  =================
+
+The routed margins cover what sign-off reads below the flow's own
+extraction on SRAM inputs (1.9 ps in the partition, 2.6 ps at the top) and,
+in the partition, the 4 to 6 ps by which flat timing reads hold inside it
+below the partition alone. The partition's routed repair keeps 65 ps of
+setup slack where it can, since its configuration inputs bind setup and hold
+at once. Its tree and global-route repairs see the functional mode only:
+repaired in the test modes from the tree on, the functional session padded
+those inputs and cost 50 ps of setup. Shift mode is repaired on the routed
+layout, where the ``scan_in`` paths are found: their port budget counts from
+the shift tree's mean arrival, and the first flop of a chain may sit on a
+late leaf behind a clock gate (release 1.0 signed off at +2.6 ps there).
 
 Modes
 -----
@@ -358,8 +386,8 @@ A partition's outline follows from 53% utilization, counting standard cells
 area. The plan's estimate of 26,000 cells gave about 145 x 125 um. The
 synthesized partition had 35,538 cells (7,017 um2) at the first layout,
 which gave a core of 166.32 x 143.37 um at the same aspect ratio and a strip
-of 839.00 x 173.88 um. At the frozen RTL (36,006 cells, run
-``closure-clean``) the partition's die is 168.97 x 146.07 um (24,681 um2,
+of 839.00 x 173.88 um. At the frozen RTL (36,006 cells, runs
+``closure-clean`` and ``closure-1.1``) the partition's die is 168.97 x 146.07 um (24,681 um2,
 against the outline goal of 24,700) and the strip 840.94 x 174.42 um
 (146,677 um2, goal 146,800), the height being the partition, the corridor and the
 band, and the width the partitions, the channels and a centre of 132.9 um

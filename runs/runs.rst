@@ -26,6 +26,10 @@ routed-second-pass  ``f7c166c``  partition  fill, GDS           +17.4   0       
 routed-second-pass  ``828e309``  top        fill, GDS           +39.9   0       +14.7  55        0    3,320
 closure-clean       ``7398841``  partition  fill, GDS           +60.1   0       +11.9  2         0    7,816
 closure-clean       ``7398841``  top        fill, GDS           +27.4   0       +14.5  26        0    3,422
+hold-trial-g        work tree    partition  fill, GDS           +64.8   0       +13.2  1         0    7,795
+hold-trial-g        work tree    top        fill, GDS           +30.6   0       +15.1  23        0    3,172
+closure-1.1         ``732c6fc``  partition  fill, GDS           +64.8   0       +13.2  1         0    7,795
+closure-1.1         ``732c6fc``  top        fill, GDS           +30.6   0       +18.1  23        0    3,207
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -53,3 +57,10 @@ Records:
 - ``closure-clean.rst``: both levels signed off by one ``make signoff`` from
   a clean checkout of one commit, the findings fixed before it, and the
   release sign-off (run ``release-1.0``) on its layouts.
+- ``hold-buffers.rst``: where release 1.0's hold buffers at the top went and
+  why, the endpoint listings of its repairs, and the trials of release 1.1
+  (``hold-trial-a``, ``-b``, ``-c`` and ``-g``).
+- ``closure-1.1.rst``: release 1.1 signed off by one ``make signoff`` from a
+  clean checkout of commit ``732c6fc`` (run ``closure-1.1``), the release
+  sign-off on its layouts (run ``release-1.1``), and what release 1.1 gave
+  back against release 1.0.

@@ -6,19 +6,19 @@ kapiti_port,bench_mbist_cycles,2567
 kapiti_port,bench_segment_cycles,1
 kapiti_port,bench_workload_from_ns,3485
 kapiti_port,bench_workload_to_ns,7836
-kapiti_port,cell_area_um2,7815.9
+kapiti_port,cell_area_um2,7794.83
 kapiti_port,core_area_um2,24005.1
 kapiti_port,die_area_um2,24680.9
 kapiti_port,excepted_endpoints,2562
 kapiti_port,exceptions,17
-kapiti_port,hold_slack_ns,0.002649
+kapiti_port,hold_slack_ns,0.011507
 kapiti_port,max_delays_ns,22.816
 kapiti_port,period_ns,1.176
-kapiti_port,power_mw,43.0862
-kapiti_port,setup_slack_ns,0.064309
+kapiti_port,power_mw,43.0308
+kapiti_port,setup_slack_ns,0.069118
 kapiti_port,synth_cells,36006
 kapiti_port,timed_endpoints,95740
-kapiti_port,wire_length_um,342598
+kapiti_port,wire_length_um,341027
 kapiti_rde,bench_collide_lost_cycles,0
 kapiti_rde,bench_decision_cycles,3.839
 kapiti_rde,bench_latency_cycles,20
@@ -26,16 +26,16 @@ kapiti_rde,bench_mbist_cycles,2567
 kapiti_rde,bench_segment_cycles,1
 kapiti_rde,bench_workload_from_ns,3485
 kapiti_rde,bench_workload_to_ns,7836
-kapiti_rde,cell_area_um2,3422.41
+kapiti_rde,cell_area_um2,3206.99
 kapiti_rde,core_area_um2,144489
 kapiti_rde,die_area_um2,146677
-kapiti_rde,excepted_endpoints,1166
+kapiti_rde,excepted_endpoints,1158
 kapiti_rde,exceptions,26
-kapiti_rde,hold_slack_ns,0.014086
+kapiti_rde,hold_slack_ns,0.015183
 kapiti_rde,max_delays_ns,43.992
 kapiti_rde,period_ns,1.176
-kapiti_rde,power_mw,206.86
-kapiti_rde,setup_slack_ns,0.034061
+kapiti_rde,power_mw,206.495
+kapiti_rde,setup_slack_ns,0.055353
 kapiti_rde,synth_cells,15944
 kapiti_rde,timed_endpoints,34509
-kapiti_rde,wire_length_um,427130
+kapiti_rde,wire_length_um,428715
