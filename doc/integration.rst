@@ -74,15 +74,15 @@ shift constraints after the partitions are linked flat, so that they reach
 every scan flop.
 
 Timing across the hierarchy on the final netlists, worst slack in ps (run
-``closure-clean``):
+``closure-1.1``):
 
 =======  ==================  ==================
 Mode     SS setup / hold     FF setup / hold
 =======  ==================  ==================
-func     +28.1 / +28.2       +329.3 / +11.9
-mbist    +28.1 / +28.2       +337.9 / +11.9
-capture  +1755.0 / +28.2     +2286.3 / +11.9
-shift    +1746.7 / +41.8     +2289.7 / +14.5
+func     +43.9 / +27.4       +330.5 / +13.2
+mbist    +43.9 / +27.4       +343.0 / +13.2
+capture  +1777.5 / +27.4     +2295.4 / +13.2
+shift    +1773.1 / +42.0     +2297.3 / +14.3
 =======  ==================  ==================
 
 SRAMs

@@ -12,31 +12,84 @@ scan and memory BIST of its 40 SRAMs.
 
 ![The routed top level: four partitions, the centre region with the flow-table SRAMs, the south corridor and the north band](doc/images/kapiti_rde_routed.png)
 
-The picture is the routed top of commit `7398841` (run `closure-clean`),
+The picture is the routed top of commit `732c6fc` (run `closure-1.1`),
 drawn by `make doc/images/kapiti_rde_routed.png`.
+
+## Release 1.1
+
+Release 1.1 is commit `732c6fc`, signed off. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit with an empty
+build folder (run `closure-1.1`) built both levels from RTL to GDS and the
+hand-off and gave SIGNOFF PASS at `kapiti_port` (28 passed) and `kapiti_rde`
+(29 passed); `signoff run --release` then gave SIGNOFF PASS on those layouts
+at `kapiti_port` (29 passed) and `kapiti_rde` (30 passed), with nothing open
+and every figure equal to the closure run's (run `release-1.1`). The shift
+simulation through all 72 chains, memory BIST of all 40 SRAMs, `make
+sim-mbist-faults-all` and the four-state reset simulation passed on that
+run's netlists. `runs/closure-1.1.rst` records both runs. Commits after
+`732c6fc` change only documents, the sign-off record and the pictures.
+
+What changed against release 1.0, and why (`runs/hold-buffers.rst`):
+
+- Every hold repair of both levels now repairs only the ends under its
+  margin. Left to itself the repair also padded ends that already met it:
+  release 1.0's repair on global routes at the top put about 3,500 delay
+  cells on some 1,250 output ports with 15 to 60 ps of hold slack, and left
+  them at 73 ps and more. That was the cause of the top's 9.96%; the clock
+  tree and the router's handling of clock reconvergence pessimism were not.
+- The top's routed repair on extraction keeps 18 ps (was 5 ps): release
+  1.0's +14.1 ps at sign-off came from the over-padding, and sign-off reads
+  SRAM inputs 2.6 ps below the flow's extraction.
+- The partition's routed repair on extraction also repairs shift mode, at
+  13 ps (was 10 ps, functional only), and its hold cells keep 65 ps of setup
+  slack where they can. Release 1.0 never repaired the partition's shift
+  paths, and its thinnest figure, +2.6 ps from `scan_in` to the first flop of
+  a chain, is now +13.2 ps.
+- The buffers of the test ports' nets (constant in every mode, so no repair
+  times them) are kept as sized once their design repair has run: in a trial
+  setup repair had taken the scan enable's driver down to BUFx2, which broke
+  the slew limit on 19 pins.
+
+The RTL, constraints, floorplan, bench and netlists from synthesis are those
+of release 1.0; the top's pin order for both neighbours is unchanged.
+
+What release 1.1 gave back (sign-off and own checks of runs `closure-clean`
+and `closure-1.1`; power at the typical corner, SRAMs at their specified
+power):
+
+| Figure | Partition 1.0 | Partition 1.1 | Top 1.0 | Top 1.1 |
+|---|---|---|---|---|
+| cells after layout | 42,668 | 42,371 (-297) | 27,061 | 23,448 (-3,613) |
+| cell area | 7,815.9 um2 | 7,794.8 um2 (-0.3%) | 3,422.4 um2 | 3,207.0 um2 (-6.3%) |
+| hold cells | 2,774 | 2,477 | 5,364 | 1,671 |
+| hold-cell area, share of cell area | 221.9 um2, 2.84% | 193.0 um2, 2.48% | 340.8 um2, 9.96% | 114.4 um2, 3.57% |
+| functional power, sign-off (level's own cells) | 43.09 mW (11.12) | 43.03 mW (11.07) | 206.86 mW (4.78) | 206.50 mW (4.63) |
+| shift power, own IR check (level's own cells) | 22.10 mW (18.10) | 21.98 mW (17.98) | 115.21 mW (22.83) | 114.95 mW (23.02) |
+
+The sign-off measures power on the functional workload only; shift power is
+the project's own estimate (every flop toggling each cycle, SRAMs at
+0.5 mW). The top's figures count the four partitions and the SRAMs; the
+bracketed figure is the level's own standard cells.
 
 ## Release 1.0
 
-Release 1.0 is commit `7398841`, signed off. Its layouts were built by `make
-signoff` from a clean checkout of that commit (run `closure-clean`), and
-`signoff run --release` then gave SIGNOFF PASS on those layouts at
-`kapiti_port` (29 passed) and `kapiti_rde` (30 passed), with nothing open and
-every figure equal to the closure run's (run `release-1.0`). The shift
-simulation through all 72 chains, memory BIST of all 40 SRAMs and the
-four-state reset simulation passed on the release netlists in the same run.
-Commits after it change only documents, the runs and `scripts/bench_seeds.sh`.
-The hand-off is built by `make handoff` and listed in
-`doc/handoff_contents.txt`; the integration notes are `doc/integration.rst`.
+Release 1.0 is commit `7398841`, signed off, and stays buildable from that
+commit. Its layouts were built by `make signoff` from a clean checkout of
+that commit (run `closure-clean`), and `signoff run --release` then gave
+SIGNOFF PASS on those layouts at `kapiti_port` (29 passed) and `kapiti_rde`
+(30 passed), with nothing open and every figure equal to the closure run's
+(run `release-1.0`). Its top met the hold-buffer limit with 9.96% of its
+cell area.
 
 ## Status
 
-The block is signed off at one commit. `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `7398841`, with an empty build folder (run
-`closure-clean`), built both levels from RTL to GDS and the hand-off and gave
+Release 1.1 is signed off at one commit. `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `732c6fc`, with an empty build folder (run
+`closure-1.1`), built both levels from RTL to GDS and the hand-off and gave
 SIGNOFF PASS at `kapiti_port` and at `kapiti_rde`, with the outline goals in,
 then passed every one of the project's own checks. Every figure below comes
-from that run unless its row says otherwise; `runs/closure-clean.rst`
-records it.
+from that run unless its row says otherwise; `runs/closure-1.1.rst` records
+it, with release 1.0's figures beside.
 
 The RTL is frozen. Its last change is commit `2ffec61` (most urgent decision
 request first, egress start 14 cycles after link), made for a lost output
@@ -52,25 +105,26 @@ in `runs/`.
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% (partition 100%, 100%) | met |
 | line and branch coverage | 90% | 100%, 100% | met |
 | partition cells | 26,000 planned, 52,000 locked | 36,006 | over plan |
-| top's own cells | 12,000 planned, 24,000 locked | 15,944 (27,061 after layout) | over plan |
+| top's own cells | 12,000 planned, 24,000 locked | 15,944 (23,448 after layout) | over plan |
 | outline, partition | at most 24,700 um2 | 24,681 um2 | met |
 | outline, top | at most 146,800 um2 | 146,677 um2 | met |
-| partition slack, every mode and corner | not negative | setup +64.3 ps, hold +2.6 ps (shift, FF) | met |
-| top slack, every mode and corner | not negative | setup +34.1 ps, hold +14.1 ps | met |
-| flat timing across the hierarchy | not negative | worst setup +28.1 ps (func, SS), worst hold +11.9 ps (func, FF); shift +1,746.7 ps and +14.5 ps | met |
+| partition slack, every mode and corner | not negative | setup +69.1 ps (func, SS), hold +11.5 ps (func, FF); shift hold +13.2 ps (FF) | met |
+| top slack, every mode and corner | not negative | setup +55.4 ps (func, SS), hold +15.2 ps (func, FF) | met |
+| flat timing across the hierarchy | not negative | worst setup +43.9 ps (func, SS), worst hold +13.2 ps (func, FF); shift +1,773.1 ps and +14.3 ps | met |
 | detailed-route markers | none | 0 and 0 | met |
-| hold buffers | under 10% of cell area | partition 2.84%, top 9.96% | met, little margin |
-| SLVT share | at most 32% | partition 0.75%, top 3.82% | met |
-| shift edges of five groups | 300 ps apart at SS and FF | 423 ps at SS, 594 ps at FF | met |
-| static IR drop, partition | 0.5% at measured power | sign-off 0.199% func (43.1 mW); own maps 0.200% func, 0.361% shift | met (estimate) |
-| static IR drop, top | 1.9% at measured power | sign-off 1.490% func (206.9 mW); own maps 1.703% func, 1.178% shift | met (estimate) |
+| hold buffers | under 10% of cell area (release 1.1: top under 5%, partition at most 2.84%) | partition 2.48% (2,477 cells), top 3.57% (1,671 cells) | met |
+| SLVT share | at most 32% | partition 0.60%, top 4.52% | met |
+| shift edges of five groups | 300 ps apart at SS and FF | 430 ps at SS, 594 ps at FF | met |
+| static IR drop, partition | 0.5% at measured power | sign-off 0.198% func (43.0 mW); own maps 0.200% func, 0.317% shift | met (estimate) |
+| static IR drop, top | 1.9% at measured power | sign-off 1.488% func (206.5 mW); own maps 1.700% func, 1.114% shift | met (estimate) |
 | scan chains | 16 per partition, 8 in the top, within 5% | 72 chains pass a shift through, 53,960 flops | met |
 | memory BIST, 40 SRAMs | passes at core speed, each SRAM's fault seen | passes on the final netlists in 2,567 cycles; a stuck bit in each of the 40 alone fails it (`make sim-mbist-faults-all` on the run's netlists) | met |
 | equivalence, stitched partition | equal to RTL | equivalent (the sign-off's `equiv`) | met |
 
 The landing checks (`make check` through the continuous integration's
 script, with an empty home folder) passed on a clean clone of commit
-`42964bf` in 15 minutes, 10 passed and none failed.
+`a4d3195` in 14 minutes, 10 passed and none failed; later commits change
+only documents.
 
 Nothing is open in `signoff/pending`, which lists the sign-off's open items
 under their keys and the project's own checks under keys without a colon.
@@ -84,14 +138,24 @@ Noticed and not settled:
   list. Over 200 seeds of the throughput and collision runs (`make
   bench-seeds`, commit `61746a4`) no cycle was lost. The uncontended latency
   is now exactly the limit of 20 cycles.
-- The top's hold buffers are 9.96% of its cell area against the limit of
-  10%. The routed repair at a 15 ps margin inserted 4,461 of the 5,364, for
-  257 endpoints, against 2,317 for 161 endpoints on the layout of `828e309`.
-  The cause of the rise was not found.
-- The partition's worst hold slack is +2.6 ps, in shift at FF on a path
-  from `scan_in` to the first flop of a chain, against the port budget of its
-  own shift constraints. The flat timing check, which times the real path
-  from the top, meets shift hold with +14.5 ps at FF.
+- Sign-off reads hold on SRAM inputs 1.9 ps (partition) and 2.6 ps (top)
+  below the flow's own extraction; the routed repairs' margins (13 and 18 ps)
+  cover that gap, whose cause was not looked into.
+- At the top's tree stage about half of the hold cells (792 in release 1.1)
+  go to scan hops whose next flop hangs on a later leaf of the tree. Ordering
+  the top's chains by tree branch after the tree was not tried
+  (`runs/hold-buffers.rst`).
+- The top's SLVT share rose from 3.82% to 4.52% with nearly the same SLVT
+  cells, because 3,693 RVT hold cells went; its margin to 32% is 0.7 points
+  smaller than release 1.0's. Three of the partition's 24 slack figures fell
+  by less than 2 ps against release 1.0 (hold at SS in func, capture and
+  mbist, 27.6 to 26.5 ps; capture setup at SS; shift setup at FF), and the
+  top's own cells draw 0.19 mW more in continuous shift
+  (`runs/closure-1.1.rst`).
+- The partition's tree and global-route repairs see only its functional
+  mode: repaired in the test modes from the tree on, the functional session
+  padded the configuration inputs and cost 50 ps of setup, which was not
+  explained further.
 - The top's sign-off times the partitions by their functional Liberty views,
   so the shift paths between the top and the partitions' flops are timed only
   by the flat timing check. A view with both clocks was tried and failed in
