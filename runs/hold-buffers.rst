@@ -136,10 +136,16 @@ Ideas judged and not taken
   The partition now repairs its shift mode only on its extracted layout, the
   repair that finds the ``scan_in`` paths (below).
 
-Not tried: ordering the top's chains by tree branch after the tree. The
-scan hops are about half of the tree stage's 792 cells (about 1.2% of the
-cell area); restitching after the tree changes the chain order that the
-hand-off, the netlist shift test and the chain balance read.
+Not tried: ordering the top's chains by tree branch after the tree. Scan
+hops are about half of the ends that the tree stage repairs (353 of 678 in
+the listing above), and the stage put 645 hold cells in release 1.1, 1.2%
+of the top's cell area; restitching after the tree changes the chain order
+that the hand-off, the netlist shift test and the chain balance read.
+
+The cells the repairs may use are the kit's delay cells HB1xp67 to HB4xp67,
+freed for hold repair alone at the top (``hold_delay_cells`` in
+``flow/kapiti_rde.tcl``), and the buffers and inverters that the flow's
+``set_dont_use`` list leaves.
 
 The partition's scan_in hold
 ----------------------------

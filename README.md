@@ -141,15 +141,18 @@ Noticed and not settled:
 - Sign-off reads hold on SRAM inputs 1.9 ps (partition) and 2.6 ps (top)
   below the flow's own extraction; the routed repairs' margins (13 and 18 ps)
   cover that gap, whose cause was not looked into.
-- At the top's tree stage about half of the hold cells (792 in release 1.1)
-  go to scan hops whose next flop hangs on a later leaf of the tree. Ordering
-  the top's chains by tree branch after the tree was not tried
-  (`runs/hold-buffers.rst`).
+- At the top's tree stage about half of the ends that hold repair works on
+  are scan hops whose next flop hangs on a later leaf of the tree (353 of
+  678 in release 1.0's listing; the stage put 645 hold cells in release
+  1.1). Ordering the top's chains by tree branch after the tree was not
+  tried (`runs/hold-buffers.rst`).
 - The top's SLVT share rose from 3.82% to 4.52% with nearly the same SLVT
   cells, because 3,693 RVT hold cells went; its margin to 32% is 0.7 points
   smaller than release 1.0's. Three of the partition's 24 slack figures fell
   by less than 2 ps against release 1.0 (hold at SS in func, capture and
-  mbist, 27.6 to 26.5 ps; capture setup at SS; shift setup at FF), and the
+  mbist, 27.6 to 26.5 ps; capture setup at SS; shift setup at FF), three
+  of the flat check's 16 fell by less than 1 ps (hold at SS in func, capture
+  and mbist, 28.2 to 27.4 ps; shift hold at FF, 14.5 to 14.3 ps), and the
   top's own cells draw 0.19 mW more in continuous shift
   (`runs/closure-1.1.rst`).
 - The partition's tree and global-route repairs see only its functional
