@@ -6,17 +6,22 @@ PYTHON_EXE ?= python3
 backend_default_goal := $(.DEFAULT_GOAL)
 backend_port := $(LAYOUT_BUILD)/kapiti_port
 backend_rde := $(LAYOUT_BUILD)/kapiti_rde
+# the released levels: release 1.1's layouts as changed by release 1.2's ECO (eco/eco.mk)
+release_port := $(LAYOUT_BUILD)/kapiti_port_eco
+release_rde := $(LAYOUT_BUILD)/kapiti_rde_eco
+level_dir = $(if $(filter kapiti_rde,$(1)),$(release_rde),$(release_port))
+release_views := BLOCK_VIEWS=$(release_port)/kapiti_port
 backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(PNR_SETTINGS) $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)
 
-# run a stage script: $(1) script, $(2) level, $(3) log name, $(4) more variables
+# run a stage script: $(1) script, $(2) level, $(3) log name, $(4) more variables, $(5) results folder
 # Each run appends its wall time to the level's times.txt.
 define backend_run
-	@mkdir -p $(LAYOUT_BUILD)/$(2)
+	@mkdir -p $(or $(5),$(LAYOUT_BUILD)/$(2))
 	@start=$$(date +%s); \
-	env $(4) LEVEL=$(2) RESULTS=$(LAYOUT_BUILD)/$(2) LAYOUT_BUILD=$(LAYOUT_BUILD) THREADS=$(THREADS) PNR_SETTINGS=$(PNR_SETTINGS) \
-	  SDC=$(CONSTRAINTS)/$(2)/func.sdc $(PNR) $(1) > $(LAYOUT_BUILD)/$(2)/$(3).log 2>&1 \
-	  || { tail -20 $(LAYOUT_BUILD)/$(2)/$(3).log; exit 1; }; \
-	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_BUILD)/$(2)/times.txt
+	env $(4) LEVEL=$(2) RESULTS=$(or $(5),$(LAYOUT_BUILD)/$(2)) LAYOUT_BUILD=$(LAYOUT_BUILD) THREADS=$(THREADS) PNR_SETTINGS=$(PNR_SETTINGS) \
+	  SDC=$(CONSTRAINTS)/$(2)/func.sdc $(PNR) $(1) > $(or $(5),$(LAYOUT_BUILD)/$(2))/$(3).log 2>&1 \
+	  || { tail -20 $(or $(5),$(LAYOUT_BUILD)/$(2))/$(3).log; exit 1; }; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(or $(5),$(LAYOUT_BUILD)/$(2))/times.txt
 endef
 
 # GDS merge: the kit's cells, and the SRAM, which the kit ships without a layout
@@ -32,10 +37,10 @@ MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7
 
 backend: backend-port backend-rde
 
-backend-port: $(backend_port)/final.gds $(backend_port)/kapiti_port.lef \
-  $(foreach corner,SS TT FF,$(backend_port)/kapiti_port_$(corner).lib)
+backend-port: $(release_port)/final.gds $(release_port)/kapiti_port.lef \
+  $(foreach corner,SS TT FF,$(release_port)/kapiti_port_$(corner).lib)
 
-backend-rde: $(backend_rde)/final.gds
+backend-rde: $(release_rde)/final.gds
 
 # stages of both levels
 $(LAYOUT_BUILD)/%/cts.odb: $(LAYOUT_BUILD)/%/place.odb flow/cts.tcl $(call backend_scripts,%)
@@ -71,40 +76,40 @@ handoff_levels := kapiti_port kapiti_rde
 handoff_modes := func shift capture mbist
 handoff_corners := SS TT FF
 
-$(backend_rde)/kapiti_rde.lef $(backend_rde)/kapiti_rde_SS.lib &: $(backend_rde)/final.odb $(backend_port)/kapiti_port_SS.lib \
+$(release_rde)/kapiti_rde.lef $(release_rde)/kapiti_rde_SS.lib &: $(release_rde)/final.odb $(release_port)/kapiti_port_SS.lib \
   flow/views.tcl flow/common.tcl
-	$(call backend_run,flow/views.tcl,kapiti_rde,views_SS,CORNER=SS)
+	$(call backend_run,flow/views.tcl,kapiti_rde,views_SS,CORNER=SS $(release_views),$(release_rde))
 
-$(backend_rde)/kapiti_rde_TT.lib: $(backend_rde)/final.odb $(backend_port)/kapiti_port_TT.lib flow/views.tcl flow/common.tcl
-	$(call backend_run,flow/views.tcl,kapiti_rde,views_TT,CORNER=TT)
+$(release_rde)/kapiti_rde_TT.lib: $(release_rde)/final.odb $(release_port)/kapiti_port_TT.lib flow/views.tcl flow/common.tcl
+	$(call backend_run,flow/views.tcl,kapiti_rde,views_TT,CORNER=TT $(release_views),$(release_rde))
 
-$(backend_rde)/kapiti_rde_FF.lib: $(backend_rde)/final.odb $(backend_port)/kapiti_port_FF.lib flow/views.tcl flow/common.tcl
-	$(call backend_run,flow/views.tcl,kapiti_rde,views_FF,CORNER=FF)
+$(release_rde)/kapiti_rde_FF.lib: $(release_rde)/final.odb $(release_port)/kapiti_port_FF.lib flow/views.tcl flow/common.tcl
+	$(call backend_run,flow/views.tcl,kapiti_rde,views_FF,CORNER=FF $(release_views),$(release_rde))
 
-$(backend_port)/kapiti_port_%.sdc: $(backend_port)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_port/*.sdc)
-	$(call backend_run,flow/handoff_sdc.tcl,kapiti_port,sdc_$*,MODE=$* OUT=$@)
+$(release_port)/kapiti_port_%.sdc: $(release_port)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_port/*.sdc)
+	$(call backend_run,flow/handoff_sdc.tcl,kapiti_port,sdc_$*,MODE=$* OUT=$@,$(release_port))
 
-$(backend_rde)/kapiti_rde_%.sdc: $(backend_rde)/final.odb flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_rde/*.sdc)
-	$(call backend_run,flow/handoff_sdc.tcl,kapiti_rde,sdc_$*,MODE=$* OUT=$@)
+$(release_rde)/kapiti_rde_%.sdc: $(release_rde)/final.odb $(release_port)/kapiti_port_SS.lib flow/handoff_sdc.tcl $(wildcard $(CONSTRAINTS)/kapiti_rde/*.sdc)
+	$(call backend_run,flow/handoff_sdc.tcl,kapiti_rde,sdc_$*,MODE=$* OUT=$@ $(release_views),$(release_rde))
 
 # The MAC and parser block is north of the top, the delay-line queue block south.
-$(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt &: $(backend_rde)/final.def scripts/pin_order.py
-	$(PYTHON_EXE) scripts/pin_order.py $< --north $(backend_rde)/pin_order_north.txt --south $(backend_rde)/pin_order_south.txt
+$(release_rde)/pin_order_north.txt $(release_rde)/pin_order_south.txt &: $(release_rde)/final.def scripts/pin_order.py
+	$(PYTHON_EXE) scripts/pin_order.py $< --north $(release_rde)/pin_order_north.txt --south $(release_rde)/pin_order_south.txt
 
-handoff_views = $(LAYOUT_BUILD)/$(1)/$(1).lef \
-  $(foreach corner,$(handoff_corners),$(LAYOUT_BUILD)/$(1)/$(1)_$(corner).lib $(LAYOUT_BUILD)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(handoff_modes),$(LAYOUT_BUILD)/$(1)/$(1)_$(mode).sdc)
+handoff_views = $(call level_dir,$(1))/$(1).lef \
+  $(foreach corner,$(handoff_corners),$(call level_dir,$(1))/$(1)_$(corner).lib $(call level_dir,$(1))/$(1)_$(corner).spef) \
+  $(foreach mode,$(handoff_modes),$(call level_dir,$(1))/$(1)_$(mode).sdc)
 
 # One folder a level. Other rules write the IR maps into the same folders, so
 # the folder is not cleared first, and check-handoff reports any stale file.
 .PHONY: handoff
 handoff: backend $(filter-out %.spef,$(foreach level,$(handoff_levels),$(call handoff_views,$(level)))) \
-  $(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt
+  $(release_rde)/pin_order_north.txt $(release_rde)/pin_order_south.txt
 	$(foreach level,$(handoff_levels),mkdir -p $(HANDOFF)/$(level) && \
-	  cp $(LAYOUT_BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(LAYOUT_BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(call level_dir,$(level))/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(call level_dir,$(level))/final.v $(HANDOFF)/$(level)/$(level).v && \
 	  cp $(call handoff_views,$(level)) $(HANDOFF)/$(level)/ &&) true
-	cp $(backend_rde)/pin_order_north.txt $(backend_rde)/pin_order_south.txt $(HANDOFF)/kapiti_rde/
+	cp $(release_rde)/pin_order_north.txt $(release_rde)/pin_order_south.txt $(HANDOFF)/kapiti_rde/
 	@echo "hand-off in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 
 # layouts

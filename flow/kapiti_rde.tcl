@@ -1,6 +1,10 @@
 set top kapiti_rde
 set block_master kapiti_port
 set block_views [expr {[info exists ::env(LAYOUT_BUILD)] ? $::env(LAYOUT_BUILD) : "build"}]/kapiti_port/kapiti_port
+# the released partition's views, for stages after release 1.2's ECO
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set block_views $::env(BLOCK_VIEWS)
+}
 
 # outline
 # West to east: a strip for the register and test nets, partitions 0 and 1,
