@@ -60,6 +60,19 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched after placement; the RTL ties the scan outputs low"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_sync.stage*"]
+modes = ["mbist"]
+reason = "the BIST start, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["mbist_en"]
+modes = ["mbist"]
+reason = "closes the stream ports and stops the credits as BIST starts; traffic has stopped before mbist_en rises, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
