@@ -26,7 +26,7 @@ $(handoff_ir_runs)/kapiti_port.func.log $(handoff_ir_runs)/kapiti_rde.func.log: 
   $(if $(FUNC_ACTIVITY),$(if $(wildcard $(FUNC_ACTIVITY)),$(FUNC_ACTIVITY),sim-activity))
 
 # the activity is simulated on the final netlists
-sim-activity: $(SIM_RDE_NETLISTS) $(LAYOUT_BUILD)/kapiti_port/kapiti_port_TT.lib
+sim-activity: $(SIM_RDE_NETLISTS) $(own_port)/kapiti_port_TT.lib
 
 # Each level's SPEF is written with its final.def and has no rule of its own.
 $(handoff_ir_runs)/kapiti_port.%.log: $(own_port)/final.def \
@@ -54,7 +54,7 @@ $(HANDOFF)/ir_figures.txt: $(foreach level,$(handoff_ir_levels),\
   $(foreach workload,$(handoff_ir_workloads),$(handoff_ir_runs)/$(level).$(workload).log)) scripts/ir_handoff.py
 	@mkdir -p $(@D)
 	python3 scripts/ir_handoff.py figures --out $@ \
-	  $(foreach level,$(handoff_ir_levels),--bin $(level)=$(own_ir_bin_$(level)) --layout $(level)=$(LAYOUT_BUILD)/$(level)/final.def) \
+	  $(foreach level,$(handoff_ir_levels),--bin $(level)=$(own_ir_bin_$(level)) --layout $(level)=$(call level_dir,$(level))/final.def) \
 	  $(foreach level,$(handoff_ir_levels),$(foreach workload,$(handoff_ir_workloads),\
 	    $(level).$(workload)=$(handoff_ir_runs)/$(level).$(workload).log))
 

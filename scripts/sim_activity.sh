@@ -9,10 +9,11 @@ saif=$1
 shift
 folder=$(dirname "$saif")
 plusargs=${SIM_ACTIVITY_PLUSARGS:-+test=workload}
-sram=models/fakeram_256x64.sv
+sources=${SIM_SOURCES:-.}
+sram=$sources/models/fakeram_256x64.sv
 models="models/ICGx2_ASAP7_75t_R.sv models/AO22x2_ASAP7_75t_R.sv models/INVx2_ASAP7_75t_R.sv"
-bench="tb/kapiti_model.sv tb/kapiti_tb.sv"
-window=tests/sim/activity_window.sv
+bench="tb/kapiti_model.sv $sources/tb/kapiti_tb.sv"
+window=$sources/tests/sim/activity_window.sv
 
 fail() {
   echo "FAIL activity: $1"

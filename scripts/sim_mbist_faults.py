@@ -11,9 +11,10 @@ import time
 sys.dont_write_bytecode = True
 import sim_netlist
 
-SRAM_MODEL = "models/fakeram_256x64.sv"
+SOURCES = os.environ.get("SIM_SOURCES", ".")
+SRAM_MODEL = os.path.join(SOURCES, "models/fakeram_256x64.sv")
 MODELS = ["models/ICGx2_ASAP7_75t_R.sv", "models/AO22x2_ASAP7_75t_R.sv", "models/INVx2_ASAP7_75t_R.sv"]
-BENCH = "tests/sim/mbist_tb.sv"
+BENCH = os.path.join(SOURCES, "tests/sim/mbist_tb.sv")
 SIGNALS = "clk rst_n reg_clk reg_rst_n test_mode scan_en scan_clk scan_in scan_out mbist_en mbist_done mbist_fail"
 CONTROLS = "mbist_done mbist_fail"
 PORTS = 4

@@ -7,7 +7,9 @@ check=$1
 folder=$2
 top=$3
 shift 3
-sram=${SIM_SRAM_MODEL:-models/fakeram_256x64.sv}
+# test sources: SIM_SOURCES holds the SRAM model and the benches (default: this checkout)
+sources=${SIM_SOURCES:-.}
+sram=${SIM_SRAM_MODEL:-$sources/models/fakeram_256x64.sv}
 models="models/ICGx2_ASAP7_75t_R.sv models/AO22x2_ASAP7_75t_R.sv models/INVx2_ASAP7_75t_R.sv"
 signals="clk rst_n reg_clk reg_rst_n test_mode scan_en scan_clk scan_in scan_out mbist_en mbist_done mbist_fail"
 
@@ -49,7 +51,7 @@ esac
 
 start=$(date +%s)
 status=0
-tools/sim_netlist.sh "$folder/sim.log" $bench -I "$folder" "$folder/cells.v" $sram $models "$@" tests/sim/$bench.sv || status=$?
+tools/sim_netlist.sh "$folder/sim.log" $bench -I "$folder" "$folder/cells.v" $sram $models "$@" $sources/tests/sim/$bench.sv || status=$?
 grep -E "PASS|FAIL|ERROR|timed out" "$folder/sim.log" | head -5
 echo "$check $top: simulation $(( $(date +%s) - start )) s, exit $status, log $folder/sim.log"
 [ $status -eq 0 ] && grep -Eq "^(SCAN|RESET X|MBIST) PASS" "$folder/sim.log"
