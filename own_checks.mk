@@ -116,6 +116,18 @@ check-pin-order:
 check-handoff:
 	python3 scripts/check_handoff.py --list doc/handoff_contents.txt $(HANDOFF)
 
+# first cells behind the inputs that change with no fixed relation to their
+# clock, for runs/async-inputs.rst
+.PHONY: async-inputs
+async_inputs_kapiti_port := rst_n test_mode scan_en mbist_en
+async_inputs_kapiti_rde := reg_req reg_write reg_addr* reg_wdata* rst_n reg_rst_n test_mode scan_en mbist_en
+
+async-inputs:
+	DESIGN=$(own_port)/final.odb PORTS='$(async_inputs_kapiti_port)' OUT=runs/async-inputs/kapiti_port.tsv \
+	  $(PNR) scripts/input_fanout.tcl
+	DESIGN=$(own_rde)/final.odb PORTS='$(async_inputs_kapiti_rde)' OUT=runs/async-inputs/kapiti_rde.tsv \
+	  $(PNR) scripts/input_fanout.tcl
+
 # Each check must fail on a bad input, and for that reason. The bad inputs are
 # made from the partition's final layout and the committed constraints.
 own_bad := $(OWN_CHECKS_OUT)/bad
