@@ -20,18 +20,24 @@ the floorplan.
 Levels
 ------
 
-=========  ===============  ==========================  ==============  ======================
-Level      Module           Instances                   Planned cells   SRAMs (256x64)
-=========  ===============  ==========================  ==============  ======================
-partition  ``kapiti_port``  ``u_port0`` to ``u_port3``  26,000          8, packet buffer
-top        ``kapiti_rde``   one                         12,000          8, flow tables
-=========  ===============  ==========================  ==============  ======================
+=========  ===============  ==========================  ========  ===========  ======================
+Level      Module           Instances                   Estimate  Synthesized  SRAMs (256x64)
+=========  ===============  ==========================  ========  ===========  ======================
+partition  ``kapiti_port``  ``u_port0`` to ``u_port3``  26,000    36,006       8, packet buffer
+top        ``kapiti_rde``   one                         12,000    15,944       8, flow tables
+=========  ===============  ==========================  ========  ===========  ======================
 
-The block holds about 116,000 cells and 40 SRAMs. The one sizing parameter is
-``HELD_ENTRIES`` of ``kapiti_port``, the depth of the held table, accepted
-between 16 and 48. It sets how far a port can reorder and not how fast it
-runs. It is chosen after the first synthesis so that the partition comes
-nearest 26,000 cells (see "Sizes and margins").
+The estimates are the specification's. The synthesized counts are those of
+run ``closure-1.1``, whose netlists are those of release 1.0, without the
+SRAMs and, at the top, the partitions. The block holds 159,968 cells against
+the estimate of about 116,000, and 40 SRAMs. Layout adds clock-tree, repair
+and hold cells, which bring the partition to 42,371 cells and the top to
+23,448, taps and fill not counted.
+
+The one sizing parameter is ``HELD_ENTRIES`` of ``kapiti_port``, the depth
+of the held table, accepted between 16 and 48. It sets how far a port can
+reorder and not how fast it runs. It is 16, the lowest accepted value, which
+brings the partition nearest its estimate (see "Cell counts").
 
 Partition
 ---------
@@ -200,8 +206,52 @@ credits                    4               a round trip of 10 to 12 cycles at on
 descriptors                64              packets in flight are those held plus about three per
                                            round trip; 64 covers 48 held entries and the queue
 table clear                256 cycles      one word per bank per cycle, 301 ns
-held entries               16              32 planned; 16 brings the partition nearest its estimate
+held entries               16              32 planned; 16, the lowest accepted, brings the partition
+                                           nearest its estimate
 =========================  ==============  ===========================================================
+
+Cell counts
+~~~~~~~~~~~
+
+The partition's 36,006 cells are 10,006 over the estimate, and no accepted
+depth of the held table closes that gap. Its 12,672 registers alone are about
+half the estimate, and most of them are tables that this plan keeps in
+flip-flops: the next-page table (512 x 9 bits) and the free maps (512 bits)
+of the buffer, the 64 descriptors of 51 bits, the two 256-bit ingress slots,
+and the egress output register with three 256-bit slots behind it. Reading
+these tables in every cycle takes wide multiplexers, which count with the
+unit that reads them. Of the egress logic, 2,637 cells select a next-page
+entry and 1,485 a descriptor. The held table takes 3,009 cells at 16
+entries, and in the first synthesis 32 entries cost 2,416 cells more (runs,
+"First synthesis and the held-table size").
+
+The table gives the synthesized partition's cells by unit (run
+``closure-1.1``) as ``scripts/cells_by_unit.py`` counts them, and its option
+``--split u_egress`` splits the egress logic. Logic counts with the unit
+whose registers it feeds, and logic that feeds several units is shared.
+
+============================  =========  ======  ======
+Unit                          Registers  Logic   Cells
+============================  =========  ======  ======
+egress                        1,553      8,558   10,111
+packet buffer                 5,434      4,404   9,838
+descriptors                   3,264      1,257   4,521
+held table, 16 entries        693        2,316   3,009
+ingress                       751        1,239   1,990
+egress queue                  404        1,264   1,668
+port registers and counters   314        1,330   1,644
+decision buffer               225        419     644
+memory BIST                   28         559     587
+synchronizers, output ports   6          71      77
+shared                        0          1,917   1,917
+partition                     12,672     23,334  36,006
+============================  =========  ======  ======
+
+The top's 15,944 cells are 3,944 over its estimate. Its four bank pipelines
+take 8,903 of them, with 600 registers each, about half of which hold the
+64-bit profile and state words at the pipeline's stages. The BIST
+multiplexers of its eight SRAM wrappers take 1,023 and the register decode
+890.
 
 Clocks
 ------
@@ -383,7 +433,7 @@ top's input port buffers.
 
 A partition's outline follows from 53% utilization, counting standard cells
 (at their scan twins' area) and the eight SRAMs (5,618 um2) over the core
-area. The plan's estimate of 26,000 cells gave about 145 x 125 um. The
+area. The specification's estimate of 26,000 cells gave about 145 x 125 um. The
 synthesized partition had 35,538 cells (7,017 um2) at the first layout,
 which gave a core of 166.32 x 143.37 um at the same aspect ratio and a strip
 of 839.00 x 173.88 um. At the frozen RTL (36,006 cells, runs

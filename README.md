@@ -104,10 +104,22 @@ in `runs/`.
 | first segment in to out | at most 20 cycles without contention | 20 | met, no margin |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% (partition 100%, 100%) | met |
 | line and branch coverage | 90% | 100%, 100% | met |
-| partition cells | 26,000 planned, 52,000 locked | 36,006 | over plan |
-| top's own cells | 12,000 planned, 24,000 locked | 15,944 (23,448 after layout) | over plan |
+| partition cells | 26,000 estimated, 52,000 locked | 36,006 | over estimate |
+| top's own cells | 12,000 estimated, 24,000 locked | 15,944 (23,448 after layout) | over estimate |
+| held entries per port | 32 planned, 16 to 48 accepted | 16 | met, at the lowest accepted |
 | outline, partition | at most 24,700 um2 | 24,681 um2 | met |
 | outline, top | at most 146,800 um2 | 146,677 um2 | met |
+| partition utilization | 53% | 53.0% at the floorplan, 54.5% placed and 56.1% routed with taps, port buffers and repair cells | met (sized at 53%) |
+| channels between partitions | at most 12 um | 11.946 um (partitions 0 and 1, 2 and 3) | met |
+| strip | 5:1 | 4.82:1 (840.94 x 174.42 um) | met within 4% |
+| ingress and egress pins | north and south edges, each within its partition's span | 4 x 301 pins north and 4 x 318 south, each group within its partition's span | met |
+| register port and test pins | west edge | 85 register-port and 154 test pins, all on the west edge | met |
+| routing layers | partitions to M6, top to M7 | no net above M6 in the partition or above M7 in the top | met |
+| power bumps | M8 and M9 fed from bumps at 50 um pitch | 68 bumps a rail at 50 um, on M9 and M8 straps | met |
+| clocks, as constrained | core 850 MHz at SS with 5% OCV, register port 100 MHz, shift 250 MHz; setup uncertainty 35 ps (core) and 120 ps (shift), hold 8 ps | 1,176 ps, 10 ns and 4 ns, the same uncertainties and 5% derates in every mode of both levels | met |
+| north streams, as constrained | input delay 530 ps | 530 ps on the 1,200 stream inputs (470 ps out on `inN_tready`) from the core clock's mean arrival, func and mbist; worst slack +97.0 ps setup (SS), +27.3 ps hold (FF) | met |
+| south streams, as constrained | output delay 470 ps | 470 ps on the 1,268 stream outputs (530 ps in on `outN_tready`); worst slack +95.5 ps setup (SS), +28.5 ps hold (FF) | met |
+| register port, as constrained | 5 ns each way | 5,000 ps on its 50 inputs and 33 outputs from `reg_clk`'s mean arrival; worst setup +4,147.8 ps (SS), output hold +179.3 ps (FF) | met |
 | partition slack, every mode and corner | not negative | setup +69.1 ps (func, SS), hold +11.5 ps (func, FF); shift hold +13.2 ps (FF) | met |
 | top slack, every mode and corner | not negative | setup +55.4 ps (func, SS), hold +15.2 ps (func, FF) | met |
 | flat timing across the hierarchy | not negative | worst setup +43.9 ps (func, SS), worst hold +13.2 ps (func, FF); shift +1,773.1 ps and +14.3 ps | met |
@@ -117,7 +129,7 @@ in `runs/`.
 | shift edges of five groups | 300 ps apart at SS and FF | 430 ps at SS, 594 ps at FF | met |
 | static IR drop, partition | 0.5% at measured power | sign-off 0.198% func (43.0 mW); own maps 0.200% func, 0.317% shift | met (estimate) |
 | static IR drop, top | 1.9% at measured power | sign-off 1.488% func (206.5 mW); own maps 1.700% func, 1.114% shift | met (estimate) |
-| scan chains | 16 per partition, 8 in the top, within 5% | 72 chains pass a shift through, 53,960 flops | met |
+| scan chains | 16 per partition, 8 in the top, within 5% | 72 chains pass a shift through, 53,960 flops; 791 to 792 flops a chain in the partition, 412 in the top | met |
 | memory BIST, 40 SRAMs | passes at core speed, each SRAM's fault seen | passes on the final netlists in 2,567 cycles; a stuck bit in each of the 40 alone fails it (`make sim-mbist-faults-all` on the run's netlists) | met |
 | equivalence, stitched partition | equal to RTL | equivalent (the sign-off's `equiv`) | met |
 
