@@ -2,6 +2,10 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc dbu_of {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # free sites
 # The fill between cells gives way to an ECO's cells. A cell takes the start
 # of the nearest run of plain RVT fillers that it fits in, and the flow's

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 read_db $::env(START)
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] fill_sites.tcl]
 
 # start of the controller
 # The BIST start was the mbist_en port, taken through the port's buffer tree.
@@ -88,15 +89,78 @@ if {[llength $start_pins] == 0} {
 }
 set start_source [[lindex $start_pins 0] getNet]
 
-# clock, scan enable and chain
-# The new flops take the leaf of the controller's start register and are
-# stitched in front of the nearest flop on that leaf.
+# clock leaf
+# Two more sinks slow a leaf's edge by about a picosecond, which comes off
+# the hold slack of every flop on it, and on the controller's own leaf that
+# took a scan hop below release 1.1's worst hold in shift. Of the core
+# leaves, ungated like the controller's own, that clock flops within 20 um
+# of the controller's start register, the one whose flops have the most hold
+# slack takes the new flops.
 set anchor [$block findInst {u_mbist.bist_sel$_SDFF_PP0_}]
-set leaf [[$anchor findITerm CLK] getNet]
 set anchor_x [lindex [$anchor getLocation] 0]
 set anchor_y [lindex [$anchor getLocation] 1]
+# the net in front of a leaf's buffers: the tree's root, or a clock gate's output
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 
-source [file join [file dirname [info script]] fill_sites.tcl]
+proc clock_names {iterm} {
+  set names {}
+  foreach clock [get_property [sta::db_to_sta_pin $iterm] clocks] {
+    lappend names [get_full_name $clock]
+  }
+  return [lsort $names]
+}
+
+set ::clock_tree_built 1
+read_constraints
+set extraction "-ext_model_file $platform/rcx_patterns.rules"
+extract_parasitics {*}$extraction
+write_spef $results/start.spef
+read_spef $results/start.spef
+set anchor_clocks [clock_names [$anchor findITerm CLK]]
+set anchor_root [clock_root [[$anchor findITerm CLK] getNet]]
+
+set leaf_slack [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match SDFH* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
+    continue
+  }
+  set distance [expr {abs([lindex [$inst getLocation] 0] - $anchor_x) + abs([lindex [$inst getLocation] 1] - $anchor_y)}]
+  if {$distance > [dbu_of 20.0]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {[clock_names $clock_pin] ne $anchor_clocks || [clock_root $net] ne $anchor_root} {
+    continue
+  }
+  foreach pin {D SI} {
+    set slack [get_property [sta::db_to_sta_pin [$inst findITerm $pin]] slack_min]
+    if {![dict exists $leaf_slack $net] || $slack < [dict get $leaf_slack $net]} {
+      dict set leaf_slack $net $slack
+    }
+  }
+}
+set leaf ""
+dict for {net slack} $leaf_slack {
+  puts [format "leaf %s: %d sinks, worst hold slack %.1f ps" [$net getName] [llength [$net getITerms]] $slack]
+  if {$leaf eq "" || $slack > [dict get $leaf_slack $leaf]} {
+    set leaf $net
+  }
+}
+puts "clock leaf of the synchronizer: [$leaf getName]"
 
 # cells and nets
 # Both flops are scan flops like those around them. The flop has only an
@@ -176,9 +240,6 @@ puts "detailed route: $violations violations"
 puts "fillers removed: [llength $removed_fillers]"
 
 # timing on extracted wires, in every mode
-set ::clock_tree_built 1
-read_constraints
-set extraction "-ext_model_file $platform/rcx_patterns.rules"
 extract_parasitics {*}$extraction
 write_spef $results/eco_sync.spef
 read_spef $results/eco_sync.spef
