@@ -64,18 +64,19 @@ $(addprefix early-,$(LEVELS)): early-%:
 
 validate:
 	signoff validate signoff/kapiti_port.toml
+	signoff validate signoff/kapiti_port_eco.toml
 	signoff validate signoff/kapiti_rde.toml
 	signoff validate signoff/kapiti_rde_eco.toml
 
 design-check: eco-src
-	signoff run signoff/kapiti_port.toml --only lock,design --out build/signoff/kapiti_port.design -j $(SIGNOFF_CORES)
+	signoff run signoff/kapiti_port_eco.toml --only lock,design --out build/signoff/kapiti_port_eco.design -j $(SIGNOFF_CORES)
 	signoff run signoff/kapiti_rde_eco.toml --only lock,design --out build/signoff/kapiti_rde_eco.design -j $(SIGNOFF_CORES)
 
 # whole sign-off of the partition and of the released top (release 1.1's top
 # after the ECO of release 1.2), the partition first since the top reads its
 # views, then the project's own checks of what the sign-off does not measure
 signoff: synth backend handoff
-	signoff run signoff/kapiti_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/kapiti_port_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/kapiti_rde_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) -k sim-netlist own-checks
 
