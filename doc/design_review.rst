@@ -6,7 +6,7 @@ Each finding below has a failing case that was worked through the plan, and
 the plan was changed. A second review of the revised plan added the cases S1
 to S5. The last column names the testbench run, layout check or sign-off
 check that covers the case. Figures on the final layouts come from run
-``closure-1.1`` (release 1.1).
+``closure-1.2`` (release 1.2).
 
 =====  ==========================================  ========  ===============================================  ==========================================
 Case   Failing case                                Severity  Fix                                              Covered by

@@ -74,14 +74,14 @@ shift constraints after the partitions are linked flat, so that they reach
 every scan flop.
 
 Timing across the hierarchy on the final netlists, worst slack in ps (run
-``closure-1.1``):
+``closure-1.2``):
 
 =======  ==================  ==================
 Mode     SS setup / hold     FF setup / hold
 =======  ==================  ==================
-func     +43.9 / +27.4       +330.5 / +13.2
-mbist    +43.9 / +27.4       +343.0 / +13.2
-capture  +1777.5 / +27.4     +2295.4 / +13.2
+func     +43.9 / +27.4       +331.4 / +13.2
+mbist    +43.9 / +27.4       +331.4 / +13.2
+capture  +1775.7 / +27.4     +2294.8 / +13.2
 shift    +1773.1 / +42.0     +2297.3 / +14.3
 =======  ==================  ==================
 
@@ -99,11 +99,12 @@ therefore estimates.
 Layouts
 ~~~~~~~
 
-The views come from the layouts of run ``closure-1.1`` (release 1.1), both
-levels built from a clean checkout of commit ``732c6fc`` and signed off in
-that run. The RTL is that of commit ``2ffec61``, which grants the most urgent decision
-request first and starts egress 14 cycles after link. The sign-off's DRC deck
-ran on 306 of the top's 1,530 windows.
+The views come from the layouts of run ``closure-1.2`` (release 1.2):
+release 1.1's layouts of both levels, rebuilt from a clean checkout of commit
+``e743d11`` and changed by release 1.2's ECO, which adds the top's BIST start
+synchronizer and the partition's input buffer on ``mbist_en``. The RTL is
+that of commit ``2ffec61`` with the ECO's patch (``eco/``). The sign-off's
+DRC deck ran on 306 of the top's 1,530 windows.
 
 Clocks
 ------
@@ -134,7 +135,7 @@ on the west edge and their latency grows eastward by 260 to 540 ps. In
 west-to-east order the whole spread would come out of the one gap between
 ``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps. At the flops
 the narrowest gap, from ``shift_p3`` to ``shift_top``, is 430 ps at SS and
-594 ps at FF against the 300 ps required (run ``closure-1.1``).
+594 ps at FF against the 300 ps required (run ``closure-1.2``).
 ``clk`` is held low through shift.
 
 Each clock domain root has a test clock multiplexer.
@@ -217,8 +218,12 @@ all data ports                                                      capture     
 In the test modes the tester drives and strobes each pin a quarter period
 (1 ns) after the edge of its group. With ``scan_en`` low a scan output
 carries the last flop of its chain, which nothing samples, so in func and
-mbist only its hold is checked. ``test_mode``, ``scan_en`` and ``mbist_en`` are constant
-in all four modes, and no SDC times their changes.
+mbist only its hold is checked. ``test_mode`` and ``scan_en`` are constant
+in all four modes, and no SDC times their changes. ``mbist_en`` is held at 0
+in func, shift and capture. In mbist it is free, as the asynchronous input
+that it is: its delay is bounded to 2,352 ps (two core periods) across the
+top, to 10,000 ps at ``reg_ack`` and to 1,176 ps inside a partition, with no
+hold check.
 
 Each input was driven by a ``BUFx4_ASAP7_75t_R`` (pin ``Y``) and each
 output loaded with 4 fF, in the constraints of both levels and in the
@@ -228,7 +233,7 @@ Pins
 ----
 
 The outline is 840.942 x 174.420 um. Positions below are pin centres in the
-routed top's DEF (run ``closure-1.1``; release 1.0's are the same). Stream inputs lie on the north
+routed top's DEF (run ``closure-1.2``; releases 1.0 and 1.1 have the same pins). Stream inputs lie on the north
 edge and stream outputs on the south edge, on M5. ``clk`` and ``rst_n`` enter
 on the north edge over the centre, also on M5. The register port and the test
 pins lie on the west edge on M4. The east edge has no pin.
@@ -343,7 +348,7 @@ Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%
 inside a partition (from its M6 pins) and 1.9% in the top (from the bumps).
 The IR check on the final layouts, at TT and 0.7 V (run
-``closure-1.1``), read:
+``closure-1.2``), read:
 
 =========  ========  ==========  ======  ======
 Level      Workload  Power (mW)  Drop    Limit
@@ -358,8 +363,8 @@ The top's power includes the four partitions. The functional workload is
 64-byte packets at one per five cycles on every port, 30% held and 10%
 duplicated, with the switching activity of the gate-level workload run. The
 shift workload is continuous shift, all flops toggling in each cycle of their
-250 MHz clock. The sign-off's IR check read 1.490% at the top with
-206.9 mW and 0.199% in the partition with 43.1 mW.
+250 MHz clock. The sign-off's IR check read 1.488% at the top with
+206.5 mW and 0.198% in the partition with 43.0 mW (run ``closure-1.2``).
 
 Scan test
 ---------
@@ -372,11 +377,11 @@ Mode     Case analysis
 func     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
 shift    ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
 capture  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
-mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` free
 =======  ==============================================
 
-Each partition has 16 chains and the top 8, 72 chains with 53,960 flops in
-all (run ``closure-1.1``), and the chain lengths in a group are within
+Each partition has 16 chains and the top 8, 72 chains with 53,962 flops in
+all (run ``closure-1.2``), and the chain lengths in a group are within
 5%. ``scan_in`` and ``scan_out`` bits 16p to 16p+15 belong to port p and bits
 64 to 71 to the top. A chain may invert, and the netlist shift test traces
 each chain's length and inversion from the netlist.
@@ -417,25 +422,38 @@ Pin             Dir    Function
 ``mbist_fail``  out    some SRAM failed, valid while ``mbist_done`` is high
 ==============  =====  ==========================================================
 
-1. Reset the block in functional mode with ``clk`` running at 850 MHz.
+1. Reset the block in functional mode with ``clk`` running at 850 MHz, and
+   stop the traffic: no stream valid and no register access.
 2. Raise ``mbist_en``. Five controllers, one in each partition and one in the
-   top, test their eight SRAMs at once. The stream readies and valids fall at
-   once, ``reg_ack`` stays low and packets in flight are lost.
+   top, test their eight SRAMs at once. Each takes ``mbist_en`` through a
+   two-flop synchronizer on ``clk``. The stream readies and valids fall at
+   once and ``reg_ack`` stays low.
 3. Keep ``mbist_en`` high. A controller makes ten passes over 256 words, so
    ``mbist_done`` rises 2,560 to 2,576 cycles of ``clk`` after ``mbist_en``
    (the netlist test's window). It rose after 2,567 cycles on the final
-   netlists (run ``closure-1.1``).
+   netlists at each of eight phases of ``mbist_en`` (run ``closure-1.2``).
 4. Read ``mbist_fail`` while ``mbist_done`` is high. Both are registered in
    the top's core domain, two stages behind the controllers.
-5. Leave BIST with ``rst_n`` low. The tables are cleared again after the
-   release.
+5. Lower ``rst_n``, then ``mbist_en``, and hold ``rst_n`` low for at least 16
+   cycles of ``clk``. The tables are cleared again after the release.
 
 Lowering ``mbist_en`` stops the controllers where they are, and a controller
 that has finished does not start again before a reset, so each test starts
-from a reset. The partitions pass ``mbist_en`` through a two-flop
-synchronizer, but the top's controller samples it directly and no SDC times
-it. ``mbist_en`` should therefore come from a register on ``clk``, or change
-while ``clk`` is stopped.
+from a reset. ``mbist_en`` needs no fixed relation to ``clk``. Besides the
+synchronizers it gates the stream ports, the credits and the register port's
+engine directly, so that they stop as it rises. The state that those gates
+leave behind is cleared by the reset of step 5, which must therefore come
+before ``mbist_en`` falls.
+
+The five synchronizers lie across the die. At the slow corner a rising edge
+of ``mbist_en`` reaches ``u_port0``'s first stage about 0.24 ns after the
+pin and ``u_port3``'s about 1.18 ns after it, the top's about 0.72 ns. From an
+edge with no fixed relation to ``clk`` the controllers can therefore start one
+cycle apart. Each tests only its own SRAMs, ``mbist_done`` is the AND of the
+five and ``mbist_fail`` the OR, so the result is the same and ``mbist_done``
+can rise one cycle later. In simulation all five start in the same cycle.
+Release 1.1's top sampled ``mbist_en`` in its controller without a
+synchronizer (``runs/async-inputs.rst``).
 
 Stream ports outside functional mode
 ------------------------------------

@@ -375,8 +375,14 @@ Mode     Case analysis
 func     ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
 shift    ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
 capture  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
-mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` free
 =======  ==============================================
+
+``mbist_en`` has no fixed relation to ``clk``. Each of the five BIST
+controllers, one in each partition and one in the top, takes it through a
+two-flop synchronizer (the top's since release 1.2), and the mbist SDCs
+leave it free with a bounded delay, so that the sign-off's crossings check
+sees it.
 
 Stream valids and readies, decision credits and ``reg_ack`` are held low while
 ``test_mode`` or ``mbist_en`` is high or the core is in reset. The block
