@@ -127,27 +127,22 @@ takes about 19 s against 4 to 5 s before. The twelve existing bench runs
 pass in the sign-off bench with the patched testbench and model, with the
 same figures as release 1.1's sign-off record.
 
+Since these runs
+---------------
+
+- The sign-off runs at most twelve bench runs, and the design file had
+  twelve. The phase sweep therefore follows the BIST test in the ``mbist``
+  run (``+test=mbist``), as the collisions follow the throughput run;
+  ``+test=mbist_phase`` still runs it alone.
+- The ECO's configurations name the patched SRAM model, and the netlist
+  simulations and fault runs take the model and benches from
+  ``build/eco/src`` (``SIM_SOURCES``).
+- The integration notes (Memory BIST) describe release 1.2.
+
 Open points
 -----------
 
-- ``design.json`` already lists twelve bench runs, the sign-off's maximum,
-  and ``eco/design.json`` lists ``+test=mbist_phase`` as a thirteenth. The
-  test was run in the sign-off bench from a copy of the design file with
-  ``+test=mbist_phase`` as its only run. It must replace or join another run
-  before the ECO's sign-off.
-- The gate simulation of the sign-off takes the SRAM model from
-  ``[[macro]]``. The ECO's configuration must name the patched model in
-  ``build/eco/src``, which the testbench needs for the watch, and not the
-  frozen one of ``signoff/kapiti_rde.toml``.
-- ``scripts/sim_run.sh``, ``scripts/sim_mbist_faults.py`` and
-  ``sim-mbist-fault`` take the testbench and SRAM model from ``tests/sim/``
-  and ``models/`` of the repository root, so ``make sim-mbist-rde`` still
-  runs release 1.1's testbench. The runs above used a copy of the repository
-  with the patched files in place. The patched testbench does not build with
-  the frozen SRAM model.
 - The partition's netlist was not run through the fault targets on its own.
-- The integration notes (Memory BIST) still say that the top's controller
-  samples ``mbist_en`` directly. That text is release 1.1's.
 - In the simulators without delays, ``mbist_en`` is never sampled in a
   metastable state, so the test shows the cycle alignment of the five
   starts, not the synchronizer's resolution.

@@ -30,9 +30,17 @@ hold-trial-g        work tree    partition  fill, GDS           +64.8   0       
 hold-trial-g        work tree    top        fill, GDS           +30.6   0       +15.1  23        0    3,172
 closure-1.1         ``732c6fc``  partition  fill, GDS           +64.8   0       +13.2  1         0    7,795
 closure-1.1         ``732c6fc``  top        fill, GDS           +30.6   0       +18.1  23        0    3,207
+eco-trial-a         work tree    top        ECO, fill, GDS      +30.6   0       +17.5  --        0    3,208
+eco-trial-b         work tree    partition  ECO, fill, GDS      +64.8   0       +13.2  --        0    7,795
+eco-trial-b         work tree    top        ECO, fill, GDS      +30.6   0       +18.1  --        0    3,208
+closure-1.2         ``e743d11``  partition  ECO, fill, GDS      +64.8   0       +13.2  --        0    7,795
+closure-1.2         ``e743d11``  top        ECO, fill, GDS      +30.6   0       +18.1  --        0    3,208
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
+
+The ECO runs route only the nets that the ECO changed, so they have no
+overflow of their own; DRC is the router's markers after that routing.
 
 Records:
 
@@ -64,3 +72,11 @@ Records:
   clean checkout of commit ``732c6fc`` (run ``closure-1.1``), the release
   sign-off on its layouts (run ``release-1.1``), and what release 1.1 gave
   back against release 1.0.
+- ``async-inputs.rst``: every input that changes with no fixed relation to
+  its clock, at both levels and in every mode, with the scheme of each use.
+- ``mbist-phase-test.rst``: the BIST run at eight phases of ``mbist_en``,
+  failing on release 1.1's RTL and passing on release 1.2's.
+- ``eco-1.2.rst``: release 1.2's functional ECO (the top's BIST start through
+  a synchronizer) on release 1.1's layouts, its trials (``eco-trial-a`` and
+  ``-b``), the release run ``closure-1.2`` and its release sign-off
+  (``release-1.2``), with release 1.1's figures beside.
