@@ -161,7 +161,8 @@ Release run
 
 Run ``closure-1.2``: ``make -j2 signoff SIGNOFF_FLAGS=--record
 SIGNOFF_CORES=8 THREADS=8`` in a clean clone of commit ``e743d11`` with an
-empty build folder, from 13:51 UTC (to END_TIME UTC). It synthesized both
+empty build folder, from 13:51 UTC to 16:15 UTC, with the release sign-off
+of the partition running beside it from 14:48 UTC. It synthesized both
 levels and release 1.2's top, rebuilt release 1.1's layouts, applied both
 ECOs, wrote the hand-off, ran ``signoff run`` on ``kapiti_port_eco`` and then
 ``kapiti_rde_eco``, and ran the project's own checks (``sim-netlist`` and
@@ -242,7 +243,15 @@ netlists passed, 40 runs in 84 s at three at a time:
    MBIST FAULTS PASS: each of 40 SRAMs fails BIST alone, in its own group and lane
 
 The release sign-off (run ``release-1.2``), ``signoff run --release`` on the
-run's layouts: RELEASE_LINES
+run's layouts, gave SIGNOFF PASS at both levels with nothing open. Every
+figure equals the closure run's but the RTL simulation's wall time:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kapiti_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kapiti_rde_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Against release 1.1
 -------------------

@@ -17,9 +17,18 @@ drawn by `make doc/images/kapiti_rde_routed.png`.
 
 ## Release 1.2
 
-Release 1.2 is commit `e743d11`, signed off. It is a functional ECO on release 1.1's
-signed-off layouts: the top's BIST start now passes the same two-flop
-synchronizer as each partition's (`runs/eco-1.2.rst`).
+Release 1.2 is commit `e743d11`, signed off. It is a functional ECO on
+release 1.1's signed-off layouts: the top's BIST start now passes the same
+two-flop synchronizer as each partition's (`runs/eco-1.2.rst`). `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit with an empty
+build folder (run `closure-1.2`) gave SIGNOFF PASS at `kapiti_port` (29
+passed) and `kapiti_rde` (30 passed), and `signoff run --release` on those
+layouts gave SIGNOFF PASS at both (30 and 31 passed, run `release-1.2`), with
+nothing open and every figure but the RTL simulation's wall time equal to the
+closure run's. The shift through
+all 72 chains, the four-state reset, memory BIST of all 40 SRAMs at eight
+phases of `mbist_en` and `make sim-mbist-faults-all` passed on that run's
+netlists.
 
 What changed against release 1.1, and why:
 
@@ -57,6 +66,9 @@ What changed against release 1.1, and why:
   cycle and that `mbist_done` comes after exactly 2,567 cycles. It fails on
   release 1.1's RTL and passes on release 1.2's (`runs/mbist-phase-test.rst`);
   the netlist BIST test sweeps the same phases.
+
+The hand-off was rebuilt in the release run (33 files); the top's pin order
+for the north and south neighbours is release 1.1's, file for file.
 
 Release 1.2 is signed off by `signoff/kapiti_port_eco.toml` and
 `signoff/kapiti_rde_eco.toml`. `signoff/kapiti_port.toml` and
@@ -207,9 +219,10 @@ reason from a report, a review or a failing test, and is named in `runs/`.
 | equivalence | final netlists equal to synthesis and RTL | partition equal to its synthesis and RTL; the ECO'd top equal to the top synthesized from release 1.2's RTL and to that RTL (the sign-off's `equiv` and `rtl`) | met |
 
 The landing checks (`make check` through the continuous integration's
-script, with an empty home folder) passed on a clean clone of commit
-`a4d3195` in 14 minutes, 10 passed and none failed; later commits change
-only documents.
+script, with an empty home folder) passed on clean clones of commit
+`e743d11` and of commit `7743f00` (17 minutes, beside the release run's
+sign-off), 11 passed and none failed; commits after `e743d11` change only
+documents, the sign-off record and the picture.
 
 Nothing is open in `signoff/pending`, which lists the sign-off's open items
 under their keys and the project's own checks under keys without a colon.
