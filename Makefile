@@ -18,15 +18,12 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL_kapiti_rde := $(call design_files,design.json)
 RTL_kapiti_port := $(call design_files,designs/kapiti_port.json)
 
-# the functional ECO of release 1.2 on release 1.1's top
-include eco/eco.mk
-
 .PHONY: all synth cells equiv early validate design-check signoff $(addprefix early-,$(LEVELS))
 
 all: synth
 
 # synthesis
-synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v) eco-synth
+synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 
 build/kapiti_port/synth/kapiti_port.v: $(RTL_kapiti_port) $(wildcard constraints/kapiti_port/*.sdc) tools/synth.tcl tools/tools.mk
 	mkdir -p $(@D)
@@ -64,20 +61,18 @@ $(addprefix early-,$(LEVELS)): early-%:
 
 validate:
 	signoff validate signoff/kapiti_port.toml
-	signoff validate signoff/kapiti_port_eco.toml
 	signoff validate signoff/kapiti_rde.toml
-	signoff validate signoff/kapiti_rde_eco.toml
 
-design-check: eco-src
-	signoff run signoff/kapiti_port_eco.toml --only lock,design --out build/signoff/kapiti_port_eco.design -j $(SIGNOFF_CORES)
-	signoff run signoff/kapiti_rde_eco.toml --only lock,design --out build/signoff/kapiti_rde_eco.design -j $(SIGNOFF_CORES)
+design-check:
+	signoff run signoff/kapiti_port.toml --only lock,design --out build/signoff/kapiti_port.design -j $(SIGNOFF_CORES)
+	signoff run signoff/kapiti_rde.toml --only lock,design --out build/signoff/kapiti_rde.design -j $(SIGNOFF_CORES)
 
 # whole sign-off of the partition and of the released top (release 1.1's top
 # after the ECO of release 1.2), the partition first since the top reads its
 # views, then the project's own checks of what the sign-off does not measure
 signoff: synth backend handoff
-	signoff run signoff/kapiti_port_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/kapiti_rde_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/kapiti_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/kapiti_rde.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) -k sim-netlist own-checks
 
 # the README's picture, drawn from the routed top and scaled down

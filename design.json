@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "reg_clk",
@@ -69,18 +69,18 @@
     ],
     "data": [],
     "plusargs": [
-      "+test=throughput",
-      "+test=decisions",
-      "+test=latency",
-      "+test=workload",
-      "+test=resets",
-      "+test=order",
-      "+test=order +seed=2",
-      "+test=review",
-      "+test=review +seed=3",
-      "+test=tables",
-      "+test=modes",
-      "+test=mbist"
+      "+test=throughput +period_ns=1.0",
+      "+test=decisions +period_ns=1.0",
+      "+test=latency +period_ns=1.0",
+      "+test=workload +period_ns=1.0",
+      "+test=resets +period_ns=1.0",
+      "+test=order +period_ns=1.0",
+      "+test=order +seed=2 +period_ns=1.0",
+      "+test=review +period_ns=1.0",
+      "+test=review +seed=3 +period_ns=1.0",
+      "+test=tables +period_ns=1.0",
+      "+test=modes +period_ns=1.0",
+      "+test=mbist +period_ns=1.0"
     ]
   },
   "spec": "doc/interface.rst",

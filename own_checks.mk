@@ -10,9 +10,8 @@ STA ?= sta -no_init -no_splash -exit -threads 1
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 1
 
 own_checks_default_goal := $(.DEFAULT_GOAL)
-own_port := $(LAYOUT_BUILD)/kapiti_port_eco
-# the released levels, and release 1.1's top from which its ECO started
-own_rde := $(LAYOUT_BUILD)/kapiti_rde_eco
+own_port := $(LAYOUT_BUILD)/kapiti_port
+own_rde := $(LAYOUT_BUILD)/kapiti_rde
 own_rde_start := $(LAYOUT_BUILD)/kapiti_rde
 own_lefs := $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -153,12 +152,12 @@ check-hold-buffers-fails:
 	  kapiti_port=$(own_bad)/hold/final.v > $(own_bad)/hold/check.log 2>&1
 	grep '^FAIL hold-buffers kapiti_port: [0-9.]*% of' $(own_bad)/hold/check.log
 
-# functional constraints with the core period cut from 1,176 to 500 ps
+# functional constraints with the core period cut from 1,000 to 500 ps
 check-flat-timing-fails:
 	@rm -rf $(own_bad)/timing; mkdir -p $(own_bad)/timing/constraints
 	cp -r $(CONSTRAINTS)/kapiti_rde $(own_bad)/timing/constraints/
-	sed -i 's/-name core -period 1176/-name core -period 500/' $(own_bad)/timing/constraints/kapiti_rde/functional.sdc
-	grep -q 'period 500' $(own_bad)/timing/constraints/kapiti_rde/functional.sdc
+	sed -i 's/^set core_period 1000$$/set core_period 500/' $(own_bad)/timing/constraints/kapiti_rde/functional.sdc
+	grep -q '^set core_period 500$$' $(own_bad)/timing/constraints/kapiti_rde/functional.sdc
 	! $(own_timer_env) CONSTRAINTS=$(own_bad)/timing/constraints scripts/check_sessions.sh scripts/check_flat_timing.tcl \
 	  $(own_bad)/timing/sessions 1 func_SS > $(own_bad)/timing/check.log 2>&1
 	cat $(own_bad)/timing/check.log

@@ -1,10 +1,10 @@
 # gate-level checks of the final netlists
 SIM_BUILD ?= build/sim
-# the SRAM model and benches with the ECO's patches (eco/eco.mk)
-export SIM_SOURCES ?= build/eco/src
+# the SRAM model and benches of this checkout
+export SIM_SOURCES ?= .
 sim_default_goal := $(.DEFAULT_GOAL)
-SIM_PORT_NETLIST ?= $(or $(LAYOUT_BUILD),build)/kapiti_port_eco/final.v
-SIM_RDE_NETLIST ?= $(or $(LAYOUT_BUILD),build)/kapiti_rde_eco/final.v
+SIM_PORT_NETLIST ?= $(or $(LAYOUT_BUILD),build)/kapiti_port/final.v
+SIM_RDE_NETLIST ?= $(or $(LAYOUT_BUILD),build)/kapiti_rde/final.v
 SIM_RDE_NETLISTS = $(SIM_RDE_NETLIST) $(SIM_PORT_NETLIST)
 
 SIM_CONTROLS_PORT := in_tready out_tvalid dec_req_valid cfg_ack mbist_done mbist_fail
@@ -22,9 +22,6 @@ $(sim_port_checks) $(sim_port_faults): export SIM_CONTROLS = $(SIM_CONTROLS_PORT
 $(sim_rde_checks) $(sim_rde_faults): export SIM_CONTROLS = $(SIM_CONTROLS_RDE)
 
 sim-netlist: $(sim_port_checks) $(sim_rde_checks)
-
-# every bench run reads the patched test sources
-$(sim_port_checks) $(sim_rde_checks) $(sim_port_faults) $(sim_rde_faults) sim-mbist-faults-all sim-activity: eco-src
 
 # shift through every chain, crossing both scan_en edges around one capture
 sim-scan-port:
@@ -112,8 +109,8 @@ sim_activity_bad := $(dir $(SIM_ACTIVITY))bad
 
 # $(1) level, $(2) activity file, $(3) log
 sim_activity_pins = env LEVEL=$(1) PLATFORM_DIR=$(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7) \
-  DEF=$(sim_layout)/$(1)_eco/final.def PORT_LEF=$(sim_layout)/kapiti_port_eco/kapiti_port.lef \
-  PORT_LIB=$(sim_layout)/kapiti_port_eco/kapiti_port_TT.lib SAIF=$(2) SCOPE=$(SIM_ACTIVITY_SCOPE_$(1)) \
+  DEF=$(sim_layout)/$(1)/final.def PORT_LEF=$(sim_layout)/kapiti_port/kapiti_port.lef \
+  PORT_LIB=$(sim_layout)/kapiti_port/kapiti_port_TT.lib SAIF=$(2) SCOPE=$(SIM_ACTIVITY_SCOPE_$(1)) \
   timeout 1800 openroad -no_init -no_splash -exit -threads 1 scripts/check_activity.tcl > $(3) 2>&1; \
   status=$$?; grep -E '^(FAIL|activity) ' $(3); [ $$status -eq 0 ] && ! grep -q '^FAIL' $(3)
 

@@ -6,9 +6,9 @@ PYTHON_EXE ?= python3
 backend_default_goal := $(.DEFAULT_GOAL)
 backend_port := $(LAYOUT_BUILD)/kapiti_port
 backend_rde := $(LAYOUT_BUILD)/kapiti_rde
-# the released levels: release 1.1's layouts as changed by release 1.2's ECO (eco/eco.mk)
-release_port := $(LAYOUT_BUILD)/kapiti_port_eco
-release_rde := $(LAYOUT_BUILD)/kapiti_rde_eco
+# the released levels
+release_port := $(backend_port)
+release_rde := $(backend_rde)
 level_dir = $(if $(filter kapiti_rde,$(1)),$(release_rde),$(release_port))
 release_views := BLOCK_VIEWS=$(release_port)/kapiti_port
 backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(PNR_SETTINGS) $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)

@@ -23,7 +23,7 @@ set hold_args $::pnr_hold_options
 if {[info exists eco_setup_margin]} {
   lappend hold_args -setup_margin $eco_setup_margin
 }
-repair_routed_timing -hold_margin $eco_hold_margin -hold_args $hold_args -extract_args $extraction
+routed_repair $eco_hold_margin $hold_args $extraction
 report_corners eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -133,6 +133,7 @@ global_connect
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_test_inputs
 repair_design
 repair_timing -setup
 detailed_placement

@@ -23,6 +23,18 @@ package fakeram_fault_pkg;
     return fault_site.size() > 0;
   endfunction
 
+  // First write of each instance after the testbench arms the watch, as the
+  // value of watch_cycle. The testbench counts watch_cycle on the falling edge
+  // of clk, so that an SRAM reads it clear of its own update.
+  bit        watch_on = 1'b0;
+  longint    watch_cycle = 0;
+  longint    first_write [string];
+
+  function automatic void watch_arm();
+    first_write.delete();
+    watch_on = 1'b1;
+  endfunction
+
 endpackage
 
 // simulation model of the 256x64 SRAM macro; writes replace the word
@@ -63,5 +75,13 @@ module fakeram_256x64 (
       rd_out <= 'x;
     end
   end
+
+  // first write seen by the watch
+  string path;
+  initial path = $sformatf("%m");
+
+  always @(posedge clk)
+    if (watch_on && ce_in && we_in && !first_write.exists(path))
+      first_write[path] = watch_cycle;
 
 endmodule

@@ -25,10 +25,8 @@ step() {
   fi
 }
 
-# the sign-off's function checks of the released top run beside the flow, on
-# the sources with the ECO's patches
-step eco-sources make eco-src
-signoff run signoff/kapiti_rde_eco.toml --only lock,design,bench,coverage,mutants --out "$out/function" -j "$cores" \
+# the sign-off's function checks of the top run beside the flow
+signoff run signoff/kapiti_rde.toml --only lock,design,bench,coverage,mutants --out "$out/function" -j "$cores" \
   > "$out/function.log" 2>&1 &
 function_job=$!
 

@@ -6,6 +6,9 @@ kit = "asap7"
 cells = 52000
 
 [limits]
+# the SRAM has a typical timing view only, and the kit's cells are 1.35 to
+# 1.42 times slower at SS than at TT, so its arcs are derated by as much
+typical_view_derate_percent = 40
 # 3% at 1.25 times peak power is 2.4% at measured power, shared 0.5% here and 1.9% in the top
 ir_drop_pct = 0.5
 
@@ -14,9 +17,10 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [[timing.clock]]
+# 1 GHz speed grade
 name = ["core"]
 modes = ["func", "mbist"]
-period_ns = 1.176
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

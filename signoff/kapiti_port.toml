@@ -32,11 +32,19 @@ name = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tuser*", "out_tvalid", "in
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.530]
 
+# the top's side of the decision and configuration ports (constraints: 61% of
+# the period less uncertainty) and of the test pins (a quarter period and 400 ps)
 [[timing.port]]
-name = ["dec_*", "cfg_*", "scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
+name = ["dec_*", "cfg_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns = [0.0, 0.589]
+output_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["*"]
@@ -48,6 +56,13 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The grade is a drop-in for release 1.2: die, rows and pins (shapes, layers,
+# supply pins) and pin order stay release 1.2's, as its boundary view holds
+# them (scripts/boundary_view.py).
+[frozen]
+start = "signoff/boundary/kapiti_port.def"
+keep = ["pins", "pin_order", "outline"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -85,9 +100,10 @@ modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizer passes the tester's reset straight to the logic"
 
 [power]
-# The specification assumes 4 mW per SRAM in functional mode. The SRAM's
-# Liberty gives 1.11 mW per instance at the workload, so 2.89 mW is added.
-macro_mw.fakeram_256x64 = 2.89
+# The specification assumes 4 mW per SRAM in functional mode at 850 MHz, which
+# scales with the clock to 4.71 mW at 1 GHz. The SRAM's Liberty gives 1.31 mW
+# per instance at the workload at 1 GHz, so 3.40 mW is added.
+macro_mw.fakeram_256x64 = 3.40
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"

@@ -35,12 +35,12 @@ output_ns = [0.0, 0.470]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.294]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["scan_out*", "mbist_done", "mbist_fail"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.294]
+output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["*"]
@@ -53,6 +53,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The grade is a drop-in for release 1.2: die, rows and pins (shapes, layers,
+# supply pins) and pin order stay release 1.2's, as its boundary view holds
+# them (scripts/boundary_view.py).
+[frozen]
+start = "signoff/boundary/kapiti_rde.def"
+keep = ["pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
@@ -62,6 +69,7 @@ name = "kapiti_port"
 lef = "build/kapiti_port/kapiti_port.lef"
 gds = "build/kapiti_port/final.gds"
 lib = { slow = "build/kapiti_port/kapiti_port_SS.lib", typical = "build/kapiti_port/kapiti_port_TT.lib", fast = "build/kapiti_port/kapiti_port_FF.lib" }
+report = "build/signoff/kapiti_port/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -87,6 +95,19 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers pass the tester's resets straight to the logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_sync.stage*"]
+modes = ["mbist"]
+reason = "the BIST start, through the same two-flop synchronizer as in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["mbist_en"]
+modes = ["mbist"]
+reason = "stops the credits and the register port's engine as BIST starts; traffic has stopped before mbist_en rises, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,9 +137,10 @@ from = ["u_decode.access_rdata"]
 reason = "held while the core side's done is high, and read by the register domain only once the synchronized done is seen"
 
 [power]
-# The specification assumes 4 mW per SRAM in functional mode. The SRAM's
-# Liberty gives 1.11 mW per instance at the workload, so 2.89 mW is added.
-macro_mw.fakeram_256x64 = 2.89
+# The specification assumes 4 mW per SRAM in functional mode at 850 MHz, which
+# scales with the clock to 4.71 mW at 1 GHz. The SRAM's Liberty gives 1.31 mW
+# per instance at the workload at 1 GHz, so 3.40 mW is added.
+macro_mw.fakeram_256x64 = 3.40
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"

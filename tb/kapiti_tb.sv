@@ -9,7 +9,15 @@ module kapiti_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 2;
   localparam longint MARCH_CYCLES = 10 * 256;
+  localparam int BIST_PHASES = 8;
+  localparam int BIST_SRAMS = 40;
   localparam int REG_TIMEOUT = 400;
+
+  // Cycles of clk from mbist_en to mbist_done, the edge that first samples
+  // mbist_en being cycle 1, as the final netlists gave in the integration
+  // notes (Memory BIST). A partition's start and the top's now pass the same
+  // synchronizer, so the figure holds at every phase of mbist_en.
+  localparam int BIST_CYCLES = 2567;
 
   // sustained rates and latency
   localparam real DECISION_BOUND = 5.0;
@@ -323,6 +331,10 @@ module kapiti_tb;
       finish_run();
     end
   end
+
+  // the SRAM model's count for the first write of each SRAM
+  always @(negedge clk)
+    watch_cycle <= watch_cycle + 1;
 
   // clocks
   initial begin
@@ -2021,6 +2033,115 @@ module kapiti_tb;
     wait_cycles(int'(CLEAR_CYCLES) + 16);
   endtask
 
+  // memory BIST with mbist_en rising at eight phases of the clk period
+  task automatic run_mbist_phase();
+    int period_ps = int'(period_ns * 1000.0);
+    longint start_cycle = -1;
+    watchdog_cycles = cycle + 40000;
+    power_up();
+
+    // never on a clk edge, from 1 ps after one to 1 ps before the next
+    for (int phase = 0; phase < BIST_PHASES; phase++) begin
+      int offset_ps = 1 + phase * (period_ps - 2) / (BIST_PHASES - 1);
+      traffic_then_quiet($sformatf("traffic before BIST phase %0d", phase));
+      for (int p = 0; p < PORTS; p++)
+        if (in_tready[p] !== 1'b1)
+          miss($sformatf("phase %0d: in%0d_tready low before mbist_en", phase, p));
+      bist_at_phase(phase, offset_ps, start_cycle);
+
+      at_clock_low();
+      assert_core_reset();
+      wait_cycles(4);
+      at_clock_low();
+      mbist_en = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+    end
+    traffic_then_quiet("traffic after the last BIST");
+  endtask
+
+  task automatic traffic_then_quiet(string what);
+    wait_ready();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++)
+        add_packet(p, flow_of(p, i), random_range(1, 4));
+    wait_quiet(2000, what);
+  endtask
+
+  // The first BIST write of every SRAM must fall in one cycle, the same at
+  // every phase, and mbist_done must rise after exactly BIST_CYCLES.
+  task automatic bist_at_phase(int phase, int offset_ps, inout longint start_cycle);
+    longint first_edge;
+    longint took;
+    longint first;
+    real since_edge;
+    int count_at [longint];
+    string path_at [longint];
+
+    watch_arm();
+    wait_cycles(4);
+    @(posedge clk);
+    #(real'(offset_ps) / 1000.0);
+    if (mbist_done !== 1'b0)
+      miss($sformatf("phase %0d: mbist_done high before BIST", phase));
+    mbist_en = 1'b1;
+    since_edge = $realtime - period_ns / 2.0;
+    since_edge = since_edge - $floor(since_edge / period_ns) * period_ns;
+    if (since_edge < 0.0005 || since_edge > period_ns - 0.0005)
+      miss($sformatf("phase %0d: mbist_en rose on a clk edge", phase));
+
+    // mbist_done is sampled at the falling edge, clear of its update
+    took = 0;
+    do begin
+      @(posedge clk);
+      took++;
+      if (took == 1)
+        first_edge = watch_cycle;
+      @(negedge clk);
+    end while (mbist_done !== 1'b1 && took < 2 * MARCH_CYCLES);
+    $display("mbist_phase %0d: mbist_en %0.0f ps after a clk edge, mbist_done after %0d cycles, mbist_fail %b", phase,
+             since_edge * 1000.0, took, mbist_fail);
+    if (mbist_done !== 1'b1)
+      miss($sformatf("phase %0d: mbist_done not high %0d cycles after mbist_en", phase, took));
+    else if (took != BIST_CYCLES)
+      miss($sformatf("phase %0d: mbist_done after %0d cycles, expected %0d", phase, took, BIST_CYCLES));
+    if (mbist_fail !== 1'b0)
+      miss($sformatf("phase %0d: mbist_fail is %b", phase, mbist_fail));
+    wait_cycles(8);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      miss($sformatf("phase %0d: mbist_done or mbist_fail changed while mbist_en stayed high", phase));
+    watch_on = 1'b0;
+
+    // first writes by cycle, counting the edge that first samples mbist_en as 1
+    foreach (first_write[path]) begin
+      longint at = first_write[path] - first_edge + 1;
+      if (!count_at.exists(at)) begin
+        count_at[at] = 0;
+        path_at[at] = path;
+      end
+      count_at[at]++;
+    end
+    if (first_write.size() != BIST_SRAMS)
+      miss($sformatf("phase %0d: %0d SRAMs written in BIST, expected %0d", phase, first_write.size(), BIST_SRAMS));
+    if (count_at.first(first) && first < 1)
+      miss($sformatf("phase %0d: %0d SRAMs written in cycle %0d, before the edge that first samples mbist_en", phase,
+                     count_at[first], first));
+    if (count_at.size() == 1) begin
+      $display("mbist_phase %0d: first BIST write of %0d SRAMs in cycle %0d", phase, first_write.size(), first);
+      if (start_cycle < 0)
+        start_cycle = first;
+      else if (first != start_cycle)
+        miss($sformatf("phase %0d: first BIST writes in cycle %0d, in cycle %0d at phase 0", phase, first,
+                       start_cycle));
+    end else begin
+      string spread = "";
+      foreach (count_at[at])
+        spread = {spread, $sformatf("; cycle %0d: %0d SRAMs (%s)", at, count_at[at], path_at[at])};
+      miss($sformatf("phase %0d: first BIST writes in %0d cycles%s", phase, count_at.size(), spread));
+    end
+  endtask
+
   // an access of each kind, from request to the acknowledge falling, in reg_clk cycles
   task automatic start_access(bit write, bit [15:0] addr, bit [31:0] data);
     reg_edge();
@@ -2241,7 +2362,12 @@ module kapiti_tb;
       "review": run_review();
       "tables": run_tables();
       "modes": run_modes();
-      "mbist": run_mbist();
+      // the BIST run also sweeps the phase of mbist_en, for the same limit of 12 runs
+      "mbist": begin
+        run_mbist();
+        run_mbist_phase();
+      end
+      "mbist_phase": run_mbist_phase();
       default: miss($sformatf("no test named %s", test_name));
     endcase
     finish_run();

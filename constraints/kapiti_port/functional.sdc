@@ -1,5 +1,9 @@
-create_clock -name core -period 1176 [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks core]
+# The core period, from which every budget below is derived (the plan's
+# budgets section): 1.000 ns for the 1 GHz grade.
+set core_period 1000
+set core_setup_uncertainty 35
+create_clock -name core -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core]
 set_clock_uncertainty -hold 8 [get_clocks core]
 
 source [file join [file dirname [info script]] common.sdc]
@@ -21,34 +25,37 @@ set_input_delay {*}$core_edge -min 0 $egress_inputs
 set_output_delay {*}$core_edge -max 530 $egress_outputs
 set_output_delay {*}$core_edge -min 0 $egress_outputs
 
-# Decision and configuration ports are registered on both sides. Of the 1141 ps left after
-# uncertainty, the top's side gets 700 ps for its wire to the center region, up to about 300 um
+# Decision and configuration ports are registered on both sides. Of the period less the setup
+# uncertainty, the top's side gets 61% for its wire to the center region, up to about 300 um
 # from an inner partition (the outer ones have a corridor register half way), and the partition
-# keeps 441 ps between its registers and the pins.
+# keeps the rest between its registers and the pins: 589 and 376 ps at 1.000 ns.
+set boundary_top [expr {round(0.61 * ($core_period - $core_setup_uncertainty))}]
 
 # decision interface
-set_input_delay {*}$core_edge -max 700 $decision_inputs
+set_input_delay {*}$core_edge -max $boundary_top $decision_inputs
 set_input_delay {*}$core_edge -min 0 $decision_inputs
-set_output_delay {*}$core_edge -max 700 $decision_outputs
+set_output_delay {*}$core_edge -max $boundary_top $decision_outputs
 set_output_delay {*}$core_edge -min 0 $decision_outputs
 
 # configuration bus
-set_input_delay {*}$core_edge -max 700 $config_inputs
+set_input_delay {*}$core_edge -max $boundary_top $config_inputs
 set_input_delay {*}$core_edge -min 0 $config_inputs
-set_output_delay {*}$core_edge -max 700 $config_outputs
+set_output_delay {*}$core_edge -max $boundary_top $config_outputs
 set_output_delay {*}$core_edge -min 0 $config_outputs
 
-# The block gives its test pins a quarter of the period (294 ps) and the top's route from the west
-# edge takes up to about 400 ps more, so these get 700 ps like the registered ports.
+# The block gives its test pins a quarter of the period and the top's route from the west edge
+# takes up to about 400 ps more: 650 ps at 1.000 ns.
+set test_budget [expr {$core_period / 4 + 400}]
 
 # scan and memory test
-set_input_delay {*}$core_edge -max 700 $test_inputs
+set_input_delay {*}$core_edge -max $test_budget $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
-set_output_delay {*}$core_edge -max 700 $test_outputs
+set_output_delay {*}$core_edge -max $test_budget $test_outputs
 set_output_delay {*}$core_edge -min 0 $test_outputs
 
 # The reset is asserted asynchronously and held for at least 16 clk cycles, which is the time its
 # assertion has to pass the synchronizer's clear and reach the logic. Its release comes from the
 # synchronizer's second stage, so the raw reset needs no hold check.
-set_max_delay -ignore_clock_latency 18816 -from [get_ports rst_n]
+set reset_length [expr {16 * $core_period}]
+set_max_delay -ignore_clock_latency $reset_length -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -8,5 +8,5 @@ source [file join [file dirname [info script]] functional.sdc]
 # through its two-flop synchronizer, and the gates of the streams and credits only drop state
 # that the reset ending BIST clears. Its delay is bounded to one core period and it has no hold
 # check.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports mbist_en]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports mbist_en]
 set_false_path -hold -from [get_ports mbist_en]

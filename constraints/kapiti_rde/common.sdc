@@ -4,9 +4,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM comes with a typical view only, so its delays get 10% either way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAM comes with a typical view only, and the kit's cells are 1.35 to 1.42 times slower at SS
+# than at TT, so its delays get 40% either way.
+set_timing_derate -early -cell_delay 0.60 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.40 [get_lib_cells */fakeram_256x64]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

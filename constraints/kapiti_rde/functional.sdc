@@ -1,5 +1,9 @@
-create_clock -name core -period 1176 [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks core]
+# The core period, from which every budget below is derived (the plan's
+# budgets section): 1.000 ns for the 1 GHz grade.
+set core_period 1000
+set core_setup_uncertainty 35
+create_clock -name core -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core]
 set_clock_uncertainty -hold 8 [get_clocks core]
 
 create_clock -name reg -period 10000 [get_ports reg_clk]
@@ -32,13 +36,14 @@ set_input_delay {*}$reg_edge -min 0 $register_inputs
 set_output_delay {*}$reg_edge -max 5000 $register_outputs
 set_output_delay {*}$reg_edge -min 0 $register_outputs
 
-# The tester reads and drives the test pins a quarter period (294 ps) from the core edge.
+# The tester reads and drives the test pins a quarter period from the core edge (250 ps).
+set test_budget [expr {$core_period / 4}]
 
 # scan and memory test
 foreach group {0 1 2 3 top} {
-  set_input_delay {*}$core_edge -max 294 $scan_inputs($group)
+  set_input_delay {*}$core_edge -max $test_budget $scan_inputs($group)
   set_input_delay {*}$core_edge -min 0 $scan_inputs($group)
-  set_output_delay {*}$core_edge -max 294 $scan_outputs($group)
+  set_output_delay {*}$core_edge -max $test_budget $scan_outputs($group)
   set_output_delay {*}$core_edge -min 0 $scan_outputs($group)
 
   # With scan_en low the scan outputs carry the last flop of each chain, which
@@ -46,22 +51,23 @@ foreach group {0 1 2 3 top} {
   # shift, so only their hold check is kept here; shift and capture time them.
   set_false_path -setup -to $scan_outputs($group)
 }
-set_output_delay {*}$core_edge -max 294 $memory_test_outputs
+set_output_delay {*}$core_edge -max $test_budget $memory_test_outputs
 set_output_delay {*}$core_edge -min 0 $memory_test_outputs
 
 # Requests cross into the core through a two-flop synchronizer, with address and data held while
 # the request is high, and the acknowledge and read data come back the same way. Only the delay
 # of these crossings is bounded, to one core period, so that no value arrives after its synchronizer.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks reg] -to [get_clocks core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg] -to [get_clocks core]
 set_false_path -hold -from [get_clocks reg] -to [get_clocks core]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core] -to [get_clocks reg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core] -to [get_clocks reg]
 set_false_path -hold -from [get_clocks core] -to [get_clocks reg]
 
 # Both resets are asserted asynchronously and held for at least 16 clk cycles (rst_n) or 2 reg_clk
 # cycles (reg_rst_n), which is the time their assertion has to pass the synchronizers' clear and
 # reach the logic and the partitions' reset pins. Their release comes from the synchronizers' second
 # stage, so the raw resets need no hold check.
-set_max_delay -ignore_clock_latency 18816 -from [get_ports rst_n]
+set reset_length [expr {16 * $core_period}]
+set_max_delay -ignore_clock_latency $reset_length -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-set_max_delay -ignore_clock_latency 18816 -to [get_pins u_port*/rst_n]
+set_max_delay -ignore_clock_latency $reset_length -to [get_pins u_port*/rst_n]

@@ -4,7 +4,7 @@ module reset_x_tb;
 
   `include "instance.svh"
 
-  localparam realtime CORE_PERIOD = 1.176;
+  localparam realtime CORE_PERIOD = 1.0;  // the 1 GHz grade
   localparam realtime REGISTER_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REGISTER_RESET_CYCLES = 2;

@@ -1,104 +1,0 @@
-{
-  "top": "kapiti_rde",
-  "files": [
-    "rtl/common/kapiti_clock_gate.sv",
-    "rtl/common/kapiti_clock_mux.sv",
-    "rtl/common/kapiti_mbist.sv",
-    "rtl/common/kapiti_reset_sync.sv",
-    "rtl/common/kapiti_sram.sv",
-    "rtl/common/kapiti_sync.sv",
-    "rtl/port/kapiti_port.sv",
-    "rtl/port/port_buffer.sv",
-    "rtl/port/port_decision.sv",
-    "rtl/port/port_descriptors.sv",
-    "rtl/port/port_egress.sv",
-    "rtl/port/port_egress_queue.sv",
-    "rtl/port/port_find_first.sv",
-    "rtl/port/port_held.sv",
-    "rtl/port/port_ingress.sv",
-    "rtl/port/port_regs.sv",
-    "build/eco/src/rtl/top/kapiti_rde.sv",
-    "rtl/top/top_bank_arbiter.sv",
-    "rtl/top/top_corridor_pipe.sv",
-    "rtl/top/top_credits.sv",
-    "rtl/top/top_draw.sv",
-    "rtl/top/top_draw_bank.sv",
-    "rtl/top/top_reg_decode.sv",
-    "rtl/top/top_regport.sv",
-    "rtl/top/top_request_queue.sv",
-    "rtl/top/top_response.sv",
-    "rtl/top/top_table_clear.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "kapiti_tb",
-    "files": [
-      "build/eco/src/models/fakeram_256x64.sv",
-      "models/AO22x2_ASAP7_75t_R.sv",
-      "models/ICGx2_ASAP7_75t_R.sv",
-      "models/INVx2_ASAP7_75t_R.sv",
-      "tb/kapiti_model.sv",
-      "build/eco/src/tb/kapiti_tb.sv"
-    ],
-    "inc": [
-      "."
-    ],
-    "data": [],
-    "plusargs": [
-      "+test=throughput",
-      "+test=decisions",
-      "+test=latency",
-      "+test=workload",
-      "+test=resets",
-      "+test=order",
-      "+test=order +seed=2",
-      "+test=review",
-      "+test=review +seed=3",
-      "+test=tables",
-      "+test=modes",
-      "+test=mbist"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "tb/kapiti_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "kapiti_port"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/layout.mk",
-    "sdc": [
-      "constraints/kapiti_rde/func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,98 +1,0 @@
-include = "signoff/kapiti_port.limits.toml"
-design = "eco/kapiti_port.json"
-
-[files]
-synth = "build/kapiti_port/synth/kapiti_port.v"
-def = "build/kapiti_port_eco/final.def"
-gds = "build/kapiti_port_eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kapiti_port/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kapiti_port/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/kapiti_port/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/kapiti_port/mbist.sdc"]
-
-[[timing.port]]
-name = ["in_tdata*", "in_tkeep*", "in_tlast", "in_tuser*", "in_tvalid", "out_tready"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.590]
-
-[[timing.port]]
-name = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tuser*", "out_tvalid", "in_tready"]
-modes = ["func", "mbist"]
-output_ns = [0.0, 0.530]
-
-[[timing.port]]
-name = ["dec_*", "cfg_*", "scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# Release 1.2 changes release 1.1's routed partition by an ECO (eco/).
-[frozen]
-start = "build/kapiti_port/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/models/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in and stitched after placement; the RTL ties the scan outputs low"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-to = ["u_mbist_sync.stage*"]
-modes = ["mbist"]
-reason = "the BIST start, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["mbist_en"]
-modes = ["mbist"]
-reason = "closes the stream ports and stops the credits as BIST starts; traffic has stopped before mbist_en rises, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through the partition's own reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizer passes the tester's reset straight to the logic"
-
-[power]
-# The specification assumes 4 mW per SRAM in functional mode. The SRAM's
-# Liberty gives 1.11 mW per instance at the workload, so 2.89 mW is added.
-macro_mw.fakeram_256x64 = 2.89
-workload = "test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
