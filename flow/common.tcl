@@ -185,3 +185,40 @@ proc place_edge_pins {edge layer_name from to patterns} {
     set position [expr {$position + $step}]
   }
 }
+
+# Inputs under case analysis in the functional constraints get no buffer
+# from buffer_ports. mbist_en is free in the mbist mode, where sign-off
+# wants a buffer at each input like any other, so each test port that
+# buffer_ports left without one gets a BUFx2 at its pin here.
+proc buffer_test_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  foreach port $::test_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $master "${port}_input"]
+    set buffered [odb::dbNet_create $block "${port}_buffered"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "input buffer on $port: [llength $loads] loads"
+  }
+}
