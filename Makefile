@@ -67,9 +67,8 @@ design-check:
 	signoff run signoff/kapiti_port.toml --only lock,design --out build/signoff/kapiti_port.design -j $(SIGNOFF_CORES)
 	signoff run signoff/kapiti_rde.toml --only lock,design --out build/signoff/kapiti_rde.design -j $(SIGNOFF_CORES)
 
-# whole sign-off of the partition and of the released top (release 1.1's top
-# after the ECO of release 1.2), the partition first since the top reads its
-# views, then the project's own checks of what the sign-off does not measure
+# whole sign-off of the partition and then the top, which reads its views,
+# then the project's own checks of what the sign-off does not measure
 signoff: synth backend handoff
 	signoff run signoff/kapiti_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/kapiti_rde.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

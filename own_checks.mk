@@ -12,7 +12,6 @@ OPENROAD ?= openroad -no_init -no_splash -exit -threads 1
 own_checks_default_goal := $(.DEFAULT_GOAL)
 own_port := $(LAYOUT_BUILD)/kapiti_port
 own_rde := $(LAYOUT_BUILD)/kapiti_rde
-own_rde_start := $(LAYOUT_BUILD)/kapiti_rde
 own_lefs := $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 own_netlists := kapiti_port=$(own_port)/final.v kapiti_rde=$(own_rde)/final.v
@@ -110,7 +109,7 @@ HANDOFF ?= $(LAYOUT_BUILD)/handoff
 own_pin_order = north=$(1)/pin_order_north.txt south=$(1)/pin_order_south.txt
 
 check-pin-order:
-	python3 scripts/check_pin_order.py --floorplan $(own_rde_start)/floorplan.def $(call own_pin_order,$(HANDOFF)/kapiti_rde)
+	python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(HANDOFF)/kapiti_rde)
 
 check-handoff:
 	python3 scripts/check_handoff.py --list doc/handoff_contents.txt $(HANDOFF)
@@ -201,7 +200,7 @@ check-pin-order-fails:
 	! cmp -s $(own_rde)/final.def $(own_bad)/pins/final.def
 	python3 scripts/pin_order.py $(own_bad)/pins/final.def \
 	  --north $(own_bad)/pins/moved/pin_order_north.txt --south $(own_bad)/pins/moved/pin_order_south.txt
-	! python3 scripts/check_pin_order.py --floorplan $(own_rde_start)/floorplan.def $(call own_pin_order,$(own_bad)/pins/moved) \
+	! python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(own_bad)/pins/moved) \
 	  > $(own_bad)/pins/moved.log 2>&1
 	cat $(own_bad)/pins/moved.log
 	grep '^FAIL pin-order north: in0_tdata\[0\] moved from M[0-9]* at' $(own_bad)/pins/moved.log
@@ -210,7 +209,7 @@ check-pin-order-fails:
 	  --north $(own_bad)/pins/good/pin_order_north.txt --south $(own_bad)/pins/good/pin_order_south.txt
 	sed -i '2d' $(own_bad)/pins/good/pin_order_south.txt
 	echo 'spare_in M5 900.000 0.024' >> $(own_bad)/pins/good/pin_order_north.txt
-	! python3 scripts/check_pin_order.py --floorplan $(own_rde_start)/floorplan.def $(call own_pin_order,$(own_bad)/pins/good) \
+	! python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(own_bad)/pins/good) \
 	  > $(own_bad)/pins/edited.log 2>&1
 	cat $(own_bad)/pins/edited.log
 	grep '^FAIL pin-order north: spare_in extra' $(own_bad)/pins/edited.log

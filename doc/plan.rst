@@ -259,7 +259,7 @@ Clocks
 ===========  ==========================  ========  ===========================
 Clock        Source                      Period    Modes
 ===========  ==========================  ========  ===========================
-core         ``clk``                     1.176 ns  func, mbist
+core         ``clk``                     1.000 ns  func, mbist
 reg          ``reg_clk``                 10 ns     func, mbist
 shift_p0     ``scan_clk[0]``             4 ns      shift, rising at 0 ns
 shift_p2     ``scan_clk[2]``             4 ns      shift, rising at 0.8 ns
@@ -337,6 +337,46 @@ the reset synchronizers' test-mode bypass.
 selects the clock multiplexers. Each SRAM wrapper stops the SRAM clock while
 ``test_mode`` and ``scan_en`` are high, so that an SRAM draws only leakage in
 shift.
+
+Budgets from the period
+-----------------------
+
+The 1 GHz grade runs ``core`` at 1.000 ns at SS (release 1.2: 1.176 ns).
+Each budget below is written once in the level's functional constraints as an
+expression of the period (``core_period``), so that a change of the period
+moves them all. The stream port budgets, the register port's 5 ns each way
+and the test clocks are fixed in picoseconds by the specification and do not
+follow the period.
+
+==============================  =======================  =========  =========  ====================================
+Budget                          Rule                     1.176 ns   1.000 ns   Where
+==============================  =======================  =========  =========  ====================================
+decision and configuration      61% of the period less   700 ps     589 ps     partition input and output delay on
+ports, top's side               the 35 ps uncertainty                          ``dec_*`` and ``cfg_*``
+decision and configuration      the rest                 441 ps     376 ps     partition registers to and from pins
+ports, partition's side
+top's test pins                 a quarter period         294 ps     250 ps     ``scan_in``, ``scan_out``,
+                                                                               ``mbist_done``, ``mbist_fail``
+partition's test pins           a quarter period and     700 ps     650 ps     partition ``scan_*``, ``mbist_done``,
+                                400 ps of top route                            ``mbist_fail``
+reset minimum length            16 core cycles           18.8 ns    16.0 ns    bound on ``rst_n`` and on the
+                                                                               partitions' reset pins
+register port crossings         one core period          1,176 ps   1,000 ps   ``reg`` to ``core`` and back
+``mbist_en`` across the top     two core periods         2,352 ps   2,000 ps   its spread across the die is 944 ps
+                                                                               at SS
+``mbist_en`` in a partition     one core period          1,176 ps   1,000 ps
+SRAM typical-view derate        40% either way           10%        40%        the kit's cells are 1.35 to 1.42
+                                                                               times slower at SS than at TT
+own simulation benches          the core period          1.176 ns   1.000 ns   ``+period_ns`` of the bench runs,
+                                                                               ``CORE_PERIOD`` of the own benches
+==============================  =======================  =========  =========  ====================================
+
+The decision and configuration split keeps release 1.2's share of the top's
+side (700 of 1,141 ps). The top's side is the wire from an inner partition's
+pins to the center region, up to about 300 um, with a corridor register half
+way for the outer partitions. The SRAM's functional power follows the clock:
+the specification's 4 mW at 850 MHz is 4.71 mW at 1 GHz, 3.40 mW above the
+Liberty's own 1.31 mW at the workload.
 
 Hold repair
 -----------
