@@ -141,6 +141,6 @@ reason = "held while the core side's done is high, and read by the register doma
 # scales with the clock to 4.71 mW at 1 GHz. The SRAM's Liberty gives 1.31 mW
 # per instance at the workload at 1 GHz, so 3.40 mW is added.
 macro_mw.fakeram_256x64 = 3.40
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
