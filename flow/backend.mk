@@ -11,7 +11,7 @@ release_port := $(backend_port)
 release_rde := $(backend_rde)
 level_dir = $(if $(filter kapiti_rde,$(1)),$(release_rde),$(release_port))
 release_views := BLOCK_VIEWS=$(release_port)/kapiti_port
-backend_scripts = flow/corners.tcl flow/$(1).tcl flow/common.tcl $(PNR_SETTINGS) $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)
+backend_scripts = flow/corners.tcl flow/setup_repair.tcl flow/$(1).tcl flow/common.tcl $(PNR_SETTINGS) $(wildcard $(CONSTRAINTS)/$(1)/*.sdc)
 
 # run a stage script: $(1) script, $(2) level, $(3) log name, $(4) more variables, $(5) results folder
 # Each run appends its wall time to the level's times.txt.

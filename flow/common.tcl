@@ -3,6 +3,7 @@ set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source [file join [file dirname [info script]] $level.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 
 # kit views
 read_lef $platform/lef/asap7_tech_1x_201209.lef

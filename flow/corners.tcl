@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] $level.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 # a level may repair more modes on its extracted layout than before
 if {[info exists stage] && $stage eq "eco" && [info exists eco_repair_modes]} {
   set repair_modes $eco_repair_modes

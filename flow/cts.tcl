@@ -57,7 +57,7 @@ report_corners tree
 
 # timing repair
 repair_constant_nets
-repair_timing -setup
+repair_setup
 estimate_parasitics -placement
 hold_paths_stage cts_before $hold_margin
 repair_hold $hold_margin

@@ -30,6 +30,9 @@ set corridor_height 18.0
 set band_height 8.0
 set partition_names {u_port0 u_port1 u_port2 u_port3}
 set centre_utilization 0.53
+# Repair stays within 77% of the core, cells and macros together (release
+# 1.2 placed at 74%).
+set area_budget 77
 
 # macros
 # Each table pair's channel holds the draw pipelines of its two banks, so it

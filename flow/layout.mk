@@ -5,7 +5,7 @@ VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 layout_default_goal := $(.DEFAULT_GOAL)
 layout_port := $(LAYOUT_BUILD)/kapiti_port
 layout_rde := $(LAYOUT_BUILD)/kapiti_rde
-layout_settings = flow/common.tcl flow/$(1).tcl
+layout_settings = flow/common.tcl flow/setup_repair.tcl flow/$(1).tcl
 
 # run a stage script: $(1) script, $(2) level, $(3) log, $(4) more variables
 define layout_run
@@ -42,7 +42,8 @@ $(LAYOUT_BUILD)/%/pdn.odb: $(LAYOUT_BUILD)/%/floorplan.odb flow/pdn.tcl flow/com
 $(LAYOUT_BUILD)/%/scan_swap.odb: $(LAYOUT_BUILD)/%/pdn.odb flow/scan_swap.tcl flow/common.tcl flow/%.tcl
 	$(call layout_run,flow/scan_swap.tcl,$*,$(LAYOUT_BUILD)/$*/scan_swap.log)
 
-$(LAYOUT_BUILD)/%/place.odb: $(LAYOUT_BUILD)/%/scan_swap.odb flow/place.tcl flow/common.tcl flow/%.tcl $(CONSTRAINTS)/%/func.sdc
+$(LAYOUT_BUILD)/%/place.odb: $(LAYOUT_BUILD)/%/scan_swap.odb flow/place.tcl flow/common.tcl flow/setup_repair.tcl flow/%.tcl \
+  $(CONSTRAINTS)/%/func.sdc $(CONSTRAINTS)/%/functional.sdc $(CONSTRAINTS)/%/common.sdc
 	$(call layout_run,flow/place.tcl,$*,$(LAYOUT_BUILD)/$*/place.log)
 
 $(LAYOUT_BUILD)/%/place.png: $(LAYOUT_BUILD)/%/place.odb flow/picture.tcl

@@ -135,7 +135,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 buffer_test_inputs
 repair_design
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement -verbose
 

@@ -23,7 +23,7 @@ report_corners groute
 
 # repair on global routes
 global_route -start_incremental
-repair_timing -setup
+repair_setup
 estimate_parasitics -global_routing
 hold_paths_stage route_before $hold_margin
 repair_hold $hold_margin

@@ -50,6 +50,12 @@ foreach group {0 1 2 3 top} {
   # the specification leaves undefined and the tester never strobes outside
   # shift, so only their hold check is kept here; shift and capture time them.
   set_false_path -setup -to $scan_outputs($group)
+
+  # The scan inputs reach only SI pins of scan flops, directly or through the
+  # partitions' scan_in pins, and with scan_en low every flop takes D
+  # (make check-scan-inputs proves both on the layout). Their setup check
+  # across the die is therefore false here; hold is kept, shift times them.
+  set_false_path -setup -from $scan_inputs($group)
 }
 set_output_delay {*}$core_edge -max $test_budget $memory_test_outputs
 set_output_delay {*}$core_edge -min 0 $memory_test_outputs
