@@ -134,6 +134,7 @@ global_connect
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 buffer_test_inputs
+global_connect
 repair_design
 repair_setup
 detailed_placement
