@@ -100,7 +100,7 @@ sim-mbist-faults-all:
 # then find its activity in the file. The run is repeated on every call, since
 # the netlists are not prerequisites that make may rebuild.
 SIM_ACTIVITY ?= $(SIM_BUILD)/activity/workload.saif
-SIM_ACTIVITY_PLUSARGS ?= +test=workload
+SIM_ACTIVITY_PLUSARGS ?= +test=workload +period_ns=1.0
 SIM_ACTIVITY_THREADS ?= 4
 SIM_ACTIVITY_SCOPE_kapiti_port ?= kapiti_tb/dut/u_port0
 SIM_ACTIVITY_SCOPE_kapiti_rde ?= kapiti_tb/dut

@@ -23,6 +23,7 @@ cd "$source" || exit 1
 read -r -a files < <(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 read -r -a includes < <(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join("-I" + i for i in d["inc"] + d["bench"]["inc"]))')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 if [ ${#files[@]} -eq 0 ] || [ -z "$top" ]; then
   echo "FAIL bench seeds: no bench in $source/design.json"
   exit 1
@@ -36,7 +37,7 @@ run_share() {
     for test in $tests; do
       log=$folder/$test/seed$seed.log
       SIM_THREADS=1 SIM_BUILD_THREADS=1 SIM_CACHE=$folder/cache$job \
-        "$wrapper" "$log" "$top" "${includes[@]}" "${files[@]}" +test=$test +seed=$seed
+        "$wrapper" "$log" "$top" "${includes[@]}" "${files[@]}" +test=$test +seed=$seed +period_ns=$period
       echo $? > "$log.status"
     done
   done

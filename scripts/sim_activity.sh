@@ -8,7 +8,7 @@ set -u
 saif=$1
 shift
 folder=$(dirname "$saif")
-plusargs=${SIM_ACTIVITY_PLUSARGS:-+test=workload}
+plusargs=${SIM_ACTIVITY_PLUSARGS:-+test=workload +period_ns=1.0}
 sources=${SIM_SOURCES:-.}
 sram=$sources/models/fakeram_256x64.sv
 models="models/ICGx2_ASAP7_75t_R.sv models/AO22x2_ASAP7_75t_R.sv models/INVx2_ASAP7_75t_R.sv"
