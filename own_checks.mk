@@ -25,9 +25,11 @@ EDGE_LIMIT_PS := 300
 
 .PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func \
   own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails check-pin-order check-handoff check-pin-order-fails check-handoff-fails
+  check-ir-bumps-fails check-ir-pins-fails check-pin-order check-handoff check-pin-order-fails check-handoff-fails \
+  check-scan-inputs check-scan-inputs-fails
 
-own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-pin-order check-handoff
+own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-pin-order check-handoff \
+  check-scan-inputs
 
 # cell mix of each level
 check-slvt:
@@ -57,6 +59,10 @@ check-shift-edges:
 # of the testbench's workload run on the final netlist (FUNC_ACTIVITY), which
 # sim-activity writes by default; without it the map is drawn with every flop at
 # FUNC_ESTIMATE toggles a cycle and the check fails.
+# At the top each partition copy draws its current at its own M6 supply pins,
+# spread as in the partition's own run (pins). PARTITION_CURRENT=centre puts
+# each copy's power on one node instead, as the check did up to release 1.2.
+PARTITION_CURRENT ?= pins
 SUPPLY_V ?= 0.7
 BUMP_PITCH_UM ?= 50
 BUMP_SIZE_UM ?= 16
@@ -67,7 +73,8 @@ FUNC_SCOPE_kapiti_rde ?= kapiti_tb/dut
 own_ir_mode_shift := shift
 own_ir_mode_func := func
 own_ir_sram_mw_shift := 0.5
-own_ir_sram_mw_func := 4
+# the specification's 4 mW at 850 MHz, scaled with the clock to 1 GHz
+own_ir_sram_mw_func := 4.71
 own_ir_flops_shift := 1.0
 own_ir_flops_func := $(if $(FUNC_ACTIVITY),0.1,$(FUNC_ESTIMATE))
 own_ir_bin_kapiti_port := 1
@@ -79,6 +86,7 @@ own_ir_env = LEVEL=$(1) WORKLOAD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(call le
   SPEF=$(call level_dir,$(1))/$(1)_TT.spef SDC=$(CONSTRAINTS)/$(1)/$(own_ir_mode_$(2)).sdc OUT=$(own_ir_out) \
   SUPPLY_V=$(SUPPLY_V) SRAM_MW=$(own_ir_sram_mw_$(2)) FLOP_ACTIVITY=$(own_ir_flops_$(2)) \
   PORT_LEF=$(own_port)/kapiti_port.lef PORT_LIB=$(own_port)/kapiti_port_TT.lib PORT_POWER=$(own_ir_out)/kapiti_port.$(2).power \
+  PARTITION_CURRENT=$(PARTITION_CURRENT) PORT_CURRENT=$(own_ir_out)/kapiti_port.$(2).pins.csv \
   BUMP_PITCH_UM=$(BUMP_PITCH_UM) BUMP_SIZE_UM=$(BUMP_SIZE_UM) \
   $(if $(filter func,$(2)),$(if $(FUNC_ACTIVITY),ACTIVITY_FILE=$(FUNC_ACTIVITY) ACTIVITY_SCOPE=$(FUNC_SCOPE_$(1))))
 own_ir_unverified = $(if $(and $(filter func,$(1)),$(if $(FUNC_ACTIVITY),,x)),\
@@ -96,7 +104,7 @@ own_ir_level = rm -f $(own_ir_out)/$(1).$(2).*; \
 check-ir: check-ir-shift check-ir-func
 check-ir-func: $(if $(and $(FUNC_ACTIVITY),$(filter $(SIM_ACTIVITY),$(FUNC_ACTIVITY))),sim-activity)
 
-# The partition runs first, since each copy of it draws its own run's power at the top.
+# The partition runs first, since each copy of it draws its own run's power and pin map at the top.
 check-ir-shift check-ir-func: check-ir-%:
 	@mkdir -p $(own_ir_out)
 	@status=0; \
@@ -131,7 +139,7 @@ async-inputs:
 own_bad := $(OWN_CHECKS_OUT)/bad
 
 own-checks-fail: check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails check-pin-order-fails check-handoff-fails
+  check-ir-bumps-fails check-ir-pins-fails check-pin-order-fails check-handoff-fails check-scan-inputs-fails
 
 # every RVT cell of the partition turned SLVT
 check-slvt-fails:
@@ -192,6 +200,20 @@ check-ir-bumps-fails:
 	  scripts/check_ir.tcl > $(own_bad)/bumps/check.log 2>&1
 	grep '^FAIL ir-drop kapiti_rde shift: VDD straps on M[89] under bumps stand' $(own_bad)/bumps/check.log
 
+# the top in shift without the partition's pin map, then with one VDD stretch
+# of the map drawing 1 mW more
+check-ir-pins-fails:
+	@rm -rf $(own_bad)/ir-pins; mkdir -p $(own_bad)/ir-pins
+	! env $(call own_ir_env,kapiti_rde,shift) PARTITION_CURRENT=pins PORT_CURRENT=$(own_bad)/ir-pins/none.csv \
+	  OUT=$(own_bad)/ir-pins timeout $(SESSION_SECONDS) $(OPENROAD) scripts/check_ir.tcl > $(own_bad)/ir-pins/missing.log 2>&1
+	grep '^FAIL ir-drop: missing input .*/ir-pins/none.csv' $(own_bad)/ir-pins/missing.log
+	awk -F, -v OFS=, 'NR == 2 { $$7 += 1 } { print }' $(own_ir_out)/kapiti_port.shift.pins.csv > $(own_bad)/ir-pins/pins.csv
+	! cmp -s $(own_ir_out)/kapiti_port.shift.pins.csv $(own_bad)/ir-pins/pins.csv
+	! env $(call own_ir_env,kapiti_rde,shift) PARTITION_CURRENT=pins PORT_CURRENT=$(own_bad)/ir-pins/pins.csv \
+	  OUT=$(own_bad)/ir-pins timeout $(SESSION_SECONDS) $(OPENROAD) scripts/check_ir.tcl > $(own_bad)/ir-pins/total.log 2>&1
+	grep '^current kapiti_rde shift: VDD map' $(own_bad)/ir-pins/total.log
+	grep "^FAIL ir-drop kapiti_rde shift: the partition's VDD pin map draws [0-9.]* mW, its power is" $(own_bad)/ir-pins/total.log
+
 # the routed top with in0_tdata[0] 10 um east, then pin order files with a
 # south pin dropped and a north pin added
 check-pin-order-fails:
@@ -226,5 +248,101 @@ check-handoff-fails:
 	grep '^FAIL handoff: kapiti_rde/kapiti_rde_TT.spef missing' $(own_bad)/handoff.log
 	grep '^FAIL handoff: kapiti_rde/notes.txt extra' $(own_bad)/handoff.log
 
+# proof behind the false setup paths from the top's scan inputs in func and
+# mbist: they reach only SI pins, and every SE hangs on scan_en
+check-scan-inputs:
+	LEVEL=kapiti_port DESIGN=$(own_port)/final.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_scan_inputs.tcl \
+	  > $(OWN_CHECKS_OUT)/scan-inputs.kapiti_port.log 2>&1; status=$$?; grep '^\(PASS\|FAIL\) scan-inputs' $(OWN_CHECKS_OUT)/scan-inputs.kapiti_port.log; [ $$status -eq 0 ]
+	LEVEL=kapiti_rde DESIGN=$(own_rde)/final.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_scan_inputs.tcl \
+	  > $(OWN_CHECKS_OUT)/scan-inputs.kapiti_rde.log 2>&1; status=$$?; grep '^\(PASS\|FAIL\) scan-inputs' $(OWN_CHECKS_OUT)/scan-inputs.kapiti_rde.log; [ $$status -eq 0 ]
+
+# the routed top with scan_in[0] also driving a flop's D pin
+check-scan-inputs-fails:
+	@rm -rf $(own_bad)/scan-inputs; mkdir -p $(own_bad)/scan-inputs
+	LEVEL=kapiti_rde DESIGN=$(own_rde)/final.odb SCRATCH=$(own_bad)/scan-inputs/final.odb LAYOUT_BUILD=$(LAYOUT_BUILD) \
+	  $(PNR) scripts/scan_input_bad.tcl > $(own_bad)/scan-inputs/bad.log 2>&1
+	! LEVEL=kapiti_rde DESIGN=$(own_bad)/scan-inputs/final.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_scan_inputs.tcl \
+	  > $(own_bad)/scan-inputs/check.log 2>&1
+	grep '^FAIL scan-inputs: scan_in\[0\] reaches .*/D ' $(own_bad)/scan-inputs/check.log
+
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(own_checks_default_goal)
+
+# setup paths by class at the slow corner, each level on its database and the
+# flat design from both routed netlists (scripts/path_classes.tcl)
+# A database before the clock tree is timed with ideal clocks, and any level
+# without a SPEF on wires estimated from its placement.
+path_classes_default_goal := $(.DEFAULT_GOAL)
+PATH_CLASSES_SCOPES ?= kapiti_port kapiti_rde flat
+PATH_CLASSES_MODE ?= func
+PATH_CLASSES_STAGE ?= final
+PATH_CLASSES_PORT ?= $(own_port)
+PATH_CLASSES_RDE ?= $(own_rde)
+PATH_CLASSES_BLOCK_VIEWS ?= $(PATH_CLASSES_PORT)/kapiti_port
+PATH_CLASSES_SPEF_kapiti_port ?= $(if $(filter final,$(PATH_CLASSES_STAGE)),$(PATH_CLASSES_PORT)/kapiti_port_SS.spef)
+PATH_CLASSES_SPEF_kapiti_rde ?= $(if $(filter final,$(PATH_CLASSES_STAGE)),$(PATH_CLASSES_RDE)/kapiti_rde_SS.spef)
+PATH_CLASSES_SECONDS ?= 600
+PATH_CLASSES_OUT ?= $(OWN_CHECKS_OUT)/path-classes
+path_classes_dir_kapiti_port = $(PATH_CLASSES_PORT)
+path_classes_dir_kapiti_rde = $(PATH_CLASSES_RDE)
+
+# $(1) scope, $(2) output prefix
+path_classes_level = SCOPE=$(1) DESIGN=$(path_classes_dir_$(1))/$(PATH_CLASSES_STAGE).odb SPEF=$(PATH_CLASSES_SPEF_$(1)) \
+  LAYOUT_BUILD=$(LAYOUT_BUILD) $(if $(filter kapiti_rde,$(1)),BLOCK_VIEWS=$(PATH_CLASSES_BLOCK_VIEWS)) \
+  MODE=$(PATH_CLASSES_MODE) CONSTRAINTS=$(CONSTRAINTS) OUT=$(2)
+path_classes_flat = SCOPE=flat TOP_DIR=$(PATH_CLASSES_RDE) PORT_DIR=$(PATH_CLASSES_PORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  MODE=$(PATH_CLASSES_MODE) CONSTRAINTS=$(CONSTRAINTS) OUT=$(2)
+path_classes_level_run = timeout $(PATH_CLASSES_SECONDS) $(PNR) scripts/path_classes.tcl
+path_classes_session = $(if $(filter flat,$(1)),$(path_classes_flat) timeout $(PATH_CLASSES_SECONDS) $(STA) \
+  scripts/path_classes.tcl,$(path_classes_level) $(path_classes_level_run))
+path_classes_prefix = $(PATH_CLASSES_OUT)/$(1)$(if $(filter flat,$(1)),,.$(PATH_CLASSES_STAGE)).$(PATH_CLASSES_MODE)
+
+# A session that stops without its rows fails, a time-out (exit 124) included.
+# $(1) scope, $(2) output prefix
+path_classes_run = rm -f $(2).*; \
+  env $(call path_classes_session,$(1),$(2)) > $(2).log 2>&1; session=$$?; \
+  if [ $$session -ne 0 ]; then \
+    grep '^FAIL' $(2).log || echo "FAIL path-classes $(1) $(PATH_CLASSES_MODE) SS: exit $$session, see $(2).log"; false; \
+  else python3 scripts/path_classes.py $(2); fi
+
+.PHONY: path-classes path-classes-fails
+
+# The sessions run one after another, so no more threads run than one session takes.
+path-classes:
+	@mkdir -p $(PATH_CLASSES_OUT)
+	@status=0; \
+	$(foreach scope,$(PATH_CLASSES_SCOPES),$(call path_classes_run,$(scope),$(call path_classes_prefix,$(scope))) || status=1;) \
+	exit $$status
+
+# A missing database, then constraints that name no clock, then a good run's
+# rows with one endpoint's class lost and its path reports cut short.
+path_classes_bad := $(OWN_CHECKS_OUT)/bad/path-classes
+
+path-classes-fails:
+	@rm -rf $(path_classes_bad); mkdir -p $(path_classes_bad)/constraints/kapiti_port
+	! env $(call path_classes_level,kapiti_port,$(path_classes_bad)/missing) DESIGN=$(path_classes_bad)/missing.odb \
+	  $(path_classes_level_run) > $(path_classes_bad)/missing.log 2>&1
+	grep '^FAIL path-classes: missing input $(path_classes_bad)/missing.odb$$' $(path_classes_bad)/missing.log
+	echo '# no clock' > $(path_classes_bad)/constraints/kapiti_port/$(PATH_CLASSES_MODE).sdc
+	! env $(call path_classes_level,kapiti_port,$(path_classes_bad)/unclocked) CONSTRAINTS=$(path_classes_bad)/constraints \
+	  $(path_classes_level_run) > $(path_classes_bad)/unclocked.log 2>&1
+	grep '^FAIL path-classes kapiti_port $(PATH_CLASSES_MODE) SS: no constrained setup path was found$$' \
+	  $(path_classes_bad)/unclocked.log
+	env $(call path_classes_level,kapiti_port,$(path_classes_bad)/good) $(path_classes_level_run) \
+	  > $(path_classes_bad)/good.log 2>&1
+	python3 scripts/path_classes.py $(path_classes_bad)/good > $(path_classes_bad)/good.table
+	for suffix in run.tsv endpoints.tsv paths.rpt; do \
+	  cp $(path_classes_bad)/good.$$suffix $(path_classes_bad)/lost.$$suffix; \
+	  cp $(path_classes_bad)/good.$$suffix $(path_classes_bad)/short.$$suffix; \
+	done
+	sed -i '2s/^[a-z_]*\t/lost\t/' $(path_classes_bad)/lost.endpoints.tsv
+	! python3 scripts/path_classes.py $(path_classes_bad)/lost > $(path_classes_bad)/lost.log 2>&1
+	cat $(path_classes_bad)/lost.log
+	grep '^FAIL path-classes kapiti_port $(PATH_CLASSES_MODE) SS: .* line 2: .* is in no class' $(path_classes_bad)/lost.log
+	sed -i '/data arrival time/d' $(path_classes_bad)/short.paths.rpt
+	! python3 scripts/path_classes.py $(path_classes_bad)/short > $(path_classes_bad)/short.log 2>&1
+	cat $(path_classes_bad)/short.log
+	grep '^FAIL path-classes kapiti_port $(PATH_CLASSES_MODE) SS: .*, class [a-z_]*: no whole path in the report' \
+	  $(path_classes_bad)/short.log
+
+.DEFAULT_GOAL := $(path_classes_default_goal)
