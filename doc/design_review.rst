@@ -66,3 +66,44 @@ rate against the bank capacity, forwarding between decisions of one flow,
 the IR drop split, the strip's arithmetic and distances, the one-cycle held
 table update at 48 entries, the SRAM's clock-to-output time and the 470 ps
 output budget.
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of release 2.0 (the core clock at 1.000 ns at SS, a drop-in for
+release 1.2) was reviewed against the requirements and release 1.2's
+figures before work on the grade began. The figures in the last column come
+from the grade's timing baseline (``runs/baseline-1ghz.rst``) and its closure
+runs (``runs/closure-2.0.rst``).
+
+=====  ==========================================  ========  ===============================================  ==========================================
+Case   Failing case                                Severity  Fix                                              Covered by
+=====  ==========================================  ========  ===============================================  ==========================================
+G1     The partition holds about 55 cells more at  high      Release 1.2's floorplan is kept. Speed comes     floorplan and scan check on the grade;
+       53% in its 24,681 um2; synthesis for a 10%            first from threshold swaps, which keep each      the utilization row of the targets
+       faster clock adds more, and one more row              cell's footprint; synthesis and repair work      table; the threshold policy in the
+       breaks both outline goals                             within an area budget                            layout's setup repair
+G2     A drop-in whose die, pins or pin order      high      Die, rows, pins (shapes, layers, supply pins)    the sign-off's ``frozen`` check (pins,
+       moved was not checked                                 and pin order stay release 1.2's, judged         pin order, outline) at both levels
+                                                             against a boundary view of release 1.2's         against the boundary views
+                                                             routed layouts
+G3     The top's own functional IR map scales to   high      Each partition copy's current enters the top's   own IR maps of both workloads, on
+       2.000% at 1 GHz against 1.9%, because it              grid at its own M6 supply pins after the         release 1.2 (``runs/ir-partition-pins.rst``)
+       puts each copy's current on one node at its           partition's current map; the grid is changed     and on the grade
+       centre                                                at M8 and below only if a level still exceeds
+                                                             its share
+G4     The stream ports' shortfall is on the       high      The baseline splits stream data from             path classes of the baseline and the
+       handshakes' fan-out (``out_tready`` to               handshakes; an RTL cure (a register slice or a   closure runs; port slack at SS and FF;
+       about 1,200 egress flops, ``in_tvalid`` to            duplicated enable decode, the egress start       latency, collision runs and the seed
+       546 ingress flops)                                    moved) only where the layout can't meet them     sweep
+G5     SRAM paths were timed on a typical view     high      The typical-view derate is 40% either way        the sign-off's ``sdc`` and ``slack``
+       with 10% derate, while the kit's cells are            (0.60 early, 1.40 late); SRAM figures stay       checks at both levels
+       1.35 to 1.42 times slower at SS than at TT            estimates
+=====  ==========================================  ========  ===============================================  ==========================================
+
+The review also asked that every budget that follows from the period be
+derived again (the plan, "Budgets from the period"), that the SRAM's
+functional power be scaled with the clock to 4.71 mW (3.40 mW over the
+Liberty's own figure), and that the latency rule be the cycle figures
+themselves, since the outer ports' decision arrives three cycles before the
+egress start.

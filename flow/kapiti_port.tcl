@@ -9,6 +9,7 @@ set utilization_growth 0.05
 # Repair stays within 58% of the core, cells and SRAMs together (release 1.2
 # ended at 56.1% routed).
 set area_budget 58
+set setup_margin 15
 set aspect_ratio [expr {125.0 / 145.0}]
 set core_margin 1.08
 

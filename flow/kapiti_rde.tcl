@@ -33,6 +33,7 @@ set centre_utilization 0.53
 # Repair stays within 77% of the core, cells and macros together (release
 # 1.2 placed at 74%).
 set area_budget 77
+set setup_margin 15
 
 # macros
 # Each table pair's channel holds the draw pipelines of its two banks, so it
