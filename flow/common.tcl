@@ -207,6 +207,8 @@ proc buffer_test_inputs {} {
       }
     }
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
+      $net setDoNotTouch 1
       continue
     }
     set box [$bterm getBBox]
@@ -220,6 +222,10 @@ proc buffer_test_inputs {} {
     [$buffer findITerm Y] connect $buffered
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
+    # Constant in the repaired modes, the port's net would otherwise be
+    # rebuffered past this cell or the cell removed, as in a first trial.
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
     puts "input buffer on $port: [llength $loads] loads"
   }
 }
