@@ -6,7 +6,7 @@ ports of a network impairment emulator. It sits in a strip between the MAC
 and parser block to the north and the delay-line queue block to the south.
 Each port takes packets on a 256-bit stream along the north edge and delivers
 them on a second 256-bit stream along the south edge. The block is built in
-ASAP7 at 850 MHz as one hardened partition (``kapiti_port``, placed four times
+ASAP7 at 1 GHz as one hardened partition (``kapiti_port``, placed four times
 as ``u_port0`` to ``u_port3``) and a top level that holds the shared flow
 tables, the draw pipelines and the register port. It contains 40 SRAMs of
 256x64 bits, scan chains in five groups with staggered shift clocks, a memory
@@ -63,18 +63,19 @@ on the clock port is not counted into the arcs. The LEF is written at SS. The
 kit's extraction rules hold one process model, so the three SPEF files of a
 level come from a single extraction.
 
-The hand-off SDCs were written from each level's final layout with the
-clocks propagated. Each budget starts at the mean clock arrival at the
-level's registers, which the files give as a reference register clock pin.
-The top's shift SDC disables the data checks of the top's 3,286 scan flops by name. The
-partitions' scan flops (12,666 in each) are not in it, so a flat shift
-analysis must disable their ``CLK`` to ``D`` checks in the same way, as the
-partition's own shift constraints do. The project's flat check reads the top's
-shift constraints after the partitions are linked flat, so that they reach
-every scan flop.
+The hand-off SDCs were written from each level's final layout with the clocks
+propagated. Each budget starts at the mean clock arrival at the level's
+registers, which the files give as a reference register clock pin. The top's
+shift SDC disables the data checks of the top's scan flops by name (3,286 in
+release 1.2, run ``closure-1.2``). The partitions' scan flops (12,666 in each)
+are not in it, so a flat shift analysis must disable their ``CLK`` to ``D``
+checks in the same way, as the partition's own shift constraints do. The
+project's flat check reads the top's shift constraints after the partitions
+are linked flat, so that they reach every scan flop.
 
-Timing across the hierarchy on the final netlists, worst slack in ps (run
-``closure-1.2``):
+Timing across the hierarchy on the final netlists, worst slack in ps, is
+given below. The figures are release 1.2's (run ``closure-1.2``, 1.176 ns)
+and will be replaced by those of release 2.0's release run (``closure-2.0``).
 
 =======  ==================  ==================
 Mode     SS setup / hold     FF setup / hold
@@ -90,21 +91,26 @@ SRAMs
 
 The SRAM (``fakeram_256x64``) comes with a typical Liberty view and no layout.
 The typical view stands in at all three corners, and the SDCs derate its cell
-delays by 10% either way. Its power is taken as specified, 4 mW an SRAM in the
-functional workload and 0.5 mW in shift, in place of the 1.11 mW that its view
-gives. In the GDS each SRAM is an empty cell of that name, and the sign-off's
-DRC and LVS do not cover its inside. The SRAMs' paths, power and IR drop are
-therefore estimates.
+delays by 40% either way (0.60 early, 1.40 late), because the kit's standard
+cells are 1.35 to 1.42 times slower at SS than at TT. In the functional
+workload an SRAM is taken at 4.71 mW, the specification's 4 mW at 850 MHz
+scaled with the clock, in place of the 1.31 mW that its view gives at 1 GHz.
+In shift it is taken at the specified 0.5 mW. In the GDS each SRAM is an empty
+cell of that name, and the sign-off's DRC and LVS do not cover its inside. The
+SRAMs' paths, power and IR drop are therefore estimates.
 
 Layouts
 ~~~~~~~
 
-The views come from the layouts of run ``closure-1.2`` (release 1.2):
-release 1.1's layouts of both levels, rebuilt from a clean checkout of commit
-``e743d11`` and changed by release 1.2's ECO, which adds the top's BIST start
-synchronizer and the partition's input buffer on ``mbist_en``. The RTL is
-that of commit ``2ffec61`` with the ECO's patch (``eco/``). The sign-off's
-DRC deck ran on 306 of the top's 1,530 windows.
+Release 2.0 keeps release 1.2's die, floorplan and pins, and its views will
+come from its release run (``closure-2.0``). Until then the layout figures in
+these notes are release 1.2's. Release 1.2's views came from the layouts of
+run ``closure-1.2``: release 1.1's layouts of both levels, rebuilt from a
+clean checkout of commit ``e743d11`` and changed by release 1.2's ECO, which
+adds the top's BIST start synchronizer and the partition's input buffer on
+``mbist_en``. The RTL is that of commit ``2ffec61`` with the ECO's patch
+(``eco/``), which release 2.0 has folded into its RTL. The sign-off's DRC deck
+ran on 306 of the top's 1,530 windows of release 1.2.
 
 Clocks
 ------
@@ -112,7 +118,7 @@ Clocks
 ===========  ===============  ========  ==============  ============  ============================================
 Clock        Pin              Period    High (ns)       Modes         Registers
 ===========  ===============  ========  ==============  ============  ============================================
-core         ``clk``          1.176 ns  0 to 0.588      func, mbist   the partitions and the top's core domain
+core         ``clk``          1.000 ns  0 to 0.500      func, mbist   the partitions and the top's core domain
 reg          ``reg_clk``      10 ns     0 to 5          func, mbist   the register side of the register port
 shift_p0     ``scan_clk[0]``  4 ns      0 to 0.4        shift         partition 0
 shift_p2     ``scan_clk[2]``  4 ns      0.8 to 1.2      shift         partition 2
@@ -122,21 +128,23 @@ shift_p1     ``scan_clk[1]``  4 ns      3.2 to 3.6      shift         partition 
 capture      ``clk``          4 ns      0 to 0.4        capture       all registers
 ===========  ===============  ========  ==============  ============  ============================================
 
-``clk`` runs at 850 MHz and ``reg_clk`` at 100 MHz, asynchronous to it. The
-register port crosses between them through synchronizers. Setup uncertainty
-is 35 ps for core and reg and 120 ps for the test clocks, hold uncertainty is
-8 ps, and timing uses 5% on-chip variation. ``clk`` enters on the north edge
-over the centre, ``reg_clk`` and the scan clocks on the west edge.
+``clk`` runs at 1 GHz and ``reg_clk`` at 100 MHz, asynchronous to it. The
+register port crosses between them through synchronizers, and the SDCs bound
+the crossing paths in both directions to one core period (1,000 ps), with no
+hold check. Setup uncertainty is 35 ps for core and reg and 120 ps for the
+test clocks, hold uncertainty is 8 ps, and timing uses 5% on-chip variation.
+``clk`` enters on the north edge over the centre, ``reg_clk`` and the scan
+clocks on the west edge.
 
 The tester pulses each ``scan_clk`` bit for 400 ps in a 4 ns cycle, the five
 groups 800 ps apart, so that no two are high at once and the shift current is
-spread over the cycle. The order is not west to east. The scan clocks enter
-on the west edge and their latency grows eastward by 260 to 540 ps. In
+spread over the cycle. The order is not west to east. The scan clocks enter on
+the west edge and their latency grows eastward by 260 to 540 ps. In
 west-to-east order the whole spread would come out of the one gap between
-``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps. At the flops
-the narrowest gap, from ``shift_p3`` to ``shift_top``, is 430 ps at SS and
-594 ps at FF against the 300 ps required (run ``closure-1.2``).
-``clk`` is held low through shift.
+``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps. At the flops the
+narrowest gap, from ``shift_p3`` to ``shift_top``, was 430 ps at SS and 594 ps
+at FF against the 300 ps required on release 1.2's layouts (run
+``closure-1.2``). ``clk`` is held low through shift.
 
 Each clock domain root has a test clock multiplexer.
 
@@ -182,7 +190,7 @@ clocks must run during a reset and at its release. After ``rst_n`` rises,
 An access whose ``reg_req`` is high when a reset ends is taken as a new
 access once the core is ready.
 
-In func and mbist the SDCs bound ``rst_n`` to 18,816 ps (16 cycles of
+In func and mbist the SDCs bound ``rst_n`` to 16,000 ps (16 cycles of
 ``clk``), from the pin and to the partitions' ``rst_n`` pins, and
 ``reg_rst_n`` to 20,000 ps, with no hold check on either. In test mode the
 synchronizers are bypassed and the tester's resets reach the logic directly.
@@ -195,7 +203,10 @@ Port budgets
 The block was timed with the external delays below, in ps from the clock at
 its registers. An input delay is the time that the driving block takes after
 the edge, and an output delay the time that the receiving block needs before
-the next edge. All minimum delays are 0.
+the next edge. All minimum delays are 0. The stream and register port budgets
+are fixed in picoseconds, while the test pins' budget in func and mbist is a
+quarter of the core period. The Kapiti-RDE design plan derives the latter and
+the other period-dependent bounds in its section Budgets from the period.
 
 ==================================================================  ============  ==============  ======  ======
 Ports                                                               Modes         Clock           Input   Output
@@ -206,9 +217,9 @@ Ports                                                               Modes       
 ``out<p>_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``       func, mbist   core                    470
 ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``             func, mbist   reg             5,000
 ``reg_ack``, ``reg_rdata``                                          func, mbist   reg                     5,000
-``scan_in``                                                         func, mbist   core            294
-``scan_out``                                                        func, mbist   core                    294
-``mbist_done``, ``mbist_fail``                                      func, mbist   core                    294
+``scan_in``                                                         func, mbist   core            250
+``scan_out``                                                        func, mbist   core                    250
+``mbist_done``, ``mbist_fail``                                      func, mbist   core                    250
 port p's streams, ``scan_in`` and ``scan_out`` bits 16p to 16p+15   shift         ``shift_p<p>``  1,000   1,000
 register port, ``scan_in`` and ``scan_out`` bits 64 to 71           shift         ``shift_top``   1,000   1,000
 ``mbist_done``, ``mbist_fail``                                      shift         ``shift_top``           1,000
@@ -216,14 +227,19 @@ all data ports                                                      capture     
 ==================================================================  ============  ==============  ======  ======
 
 In the test modes the tester drives and strobes each pin a quarter period
-(1 ns) after the edge of its group. With ``scan_en`` low a scan output
-carries the last flop of its chain, which nothing samples, so in func and
-mbist only its hold is checked. ``test_mode`` and ``scan_en`` are constant
-in all four modes, and no SDC times their changes. ``mbist_en`` is held at 0
-in func, shift and capture. In mbist it is free, as the asynchronous input
-that it is: its delay is bounded to 2,352 ps (two core periods) across the
-top, to 10,000 ps at ``reg_ack`` and to 1,176 ps inside a partition, with no
-hold check.
+(1 ns) after the edge of its group. With ``scan_en`` low a scan output carries
+the last flop of its chain, which nothing samples, so in func and mbist only
+its hold is checked. At the top ``scan_in`` has no setup check in func and
+mbist either. It reaches only the ``SI`` pins of scan flops, directly or
+through the partitions' ``scan_in`` pins, and every ``SE`` pin hangs on
+``scan_en``, which those modes hold low. The top's SDCs therefore declare its
+setup paths false there and keep its hold check, and shift times it.
+``make check-scan-inputs`` proves both conditions on the layout.
+``test_mode`` and ``scan_en`` are constant in all four modes, and no SDC
+times their changes. ``mbist_en`` is held at 0 in func, shift and capture. In
+mbist it is free, as the asynchronous input that it is: its delay is bounded
+to 2,000 ps (two core periods) across the top, to 10,000 ps at ``reg_ack``
+and to 1,000 ps (one core period) inside a partition, with no hold check.
 
 Each input was driven by a ``BUFx4_ASAP7_75t_R`` (pin ``Y``) and each
 output loaded with 4 fF, in the constraints of both levels and in the
@@ -233,10 +249,14 @@ Pins
 ----
 
 The outline is 840.942 x 174.420 um. Positions below are pin centres in the
-routed top's DEF (run ``closure-1.2``; releases 1.0 and 1.1 have the same pins). Stream inputs lie on the north
-edge and stream outputs on the south edge, on M5. ``clk`` and ``rst_n`` enter
-on the north edge over the centre, also on M5. The register port and the test
-pins lie on the west edge on M4. The east edge has no pin.
+routed top's DEF of release 1.2 (run ``closure-1.2``). They hold for release
+2.0 as well, because it is a drop-in for release 1.2 whose die, pins and pin
+order are release 1.2's by construction, and the sign-off's frozen check
+compares them with boundary views of release 1.2's routed layouts. Releases
+1.0 and 1.1 have the same pins. Stream inputs lie on the north edge and stream
+outputs on the south edge, on M5. ``clk`` and ``rst_n`` enter on the north
+edge over the centre, also on M5. The register port and the test pins lie on
+the west edge on M4. The east edge has no pin.
 
 The partitions stand at y = 19.200 um, above the 18 um corridor of the south
 edge, with the centre region between 356.982 and 489.906 um.
@@ -335,20 +355,24 @@ M8       2.0         12.5        top, horizontal
 M9       2.0         50          top, vertical, the block's supply pins
 =======  ==========  ==========  ===========================================
 
-The partitions route signals up to M6 and the top up to M7, so M8 and M9
-carry power only. The grid assumes bumps 50 um apart on each rail, ``VDD``
-and ``VSS`` alternating at 25 um, over the M9 straps and every fourth M8
-strap. The project's IR check places a 16 um bump at each such crossing, 68 a
-rail on the rail's 17 M9 straps, ``VDD`` at y = 19.83, 69.83, 119.83 and
-169.83 um and ``VSS`` at y = 13.58, 63.58, 113.58 and 163.58 um. The check
-fails on bumps that the straps do not fit (30 um apart), and no other bump map
-has been analysed.
+The partitions route signals up to M6 and the top up to M7, so M8 and M9 carry
+power only. The grid assumes bumps 50 um apart on each rail, ``VDD`` and
+``VSS`` alternating at 25 um, over the M9 straps and every fourth M8 strap.
+The project's IR check places a 16 um bump at each such crossing, 68 a rail on
+the rail's 17 M9 straps, ``VDD`` at y = 19.83, 69.83, 119.83 and 169.83 um and
+``VSS`` at y = 13.58, 63.58, 113.58 and 163.58 um. The check fails on bumps
+that the straps do not fit (30 um apart), and no other bump map has been
+analysed. Each partition copy draws its current at its own M6 supply pins,
+spread over them after the partition's own current map of the same workload.
+Up to release 1.2 the check put each copy's power on one node at its centre.
 
 Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%
 inside a partition (from its M6 pins) and 1.9% in the top (from the bumps).
-The IR check on the final layouts, at TT and 0.7 V (run
-``closure-1.2``), read:
+The IR check on the final layouts, at TT and 0.7 V, read as below. The
+figures are release 1.2's (run ``closure-1.2``, 850 MHz and one node for
+each partition copy) and will be replaced by those of release 2.0's release
+run (``closure-2.0``).
 
 =========  ========  ==========  ======  ======
 Level      Workload  Power (mW)  Drop    Limit
@@ -364,7 +388,10 @@ The top's power includes the four partitions. The functional workload is
 duplicated, with the switching activity of the gate-level workload run. The
 shift workload is continuous shift, all flops toggling in each cycle of their
 250 MHz clock. The sign-off's IR check read 1.488% at the top with
-206.5 mW and 0.198% in the partition with 43.0 mW (run ``closure-1.2``).
+206.5 mW and 0.198% in the partition with 43.0 mW (run ``closure-1.2``). On
+release 1.2's layout the top's functional map with the partitions' pin
+currents reads 0.893% at 850 MHz and 1.045% at 1 GHz, against 1.700% and
+1.925% with one node for each copy (run ``ir-partition-pins``).
 
 Scan test
 ---------
@@ -380,11 +407,11 @@ capture  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
 mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` free
 =======  ==============================================
 
-Each partition has 16 chains and the top 8, 72 chains with 53,962 flops in
-all (run ``closure-1.2``), and the chain lengths in a group are within
-5%. ``scan_in`` and ``scan_out`` bits 16p to 16p+15 belong to port p and bits
-64 to 71 to the top. A chain may invert, and the netlist shift test traces
-each chain's length and inversion from the netlist.
+Each partition has 16 chains and the top 8, 72 chains with 53,962 flops in all
+in release 1.2 (run ``closure-1.2``), and the chain lengths in a group are
+within 5%. ``scan_in`` and ``scan_out`` bits 16p to 16p+15 belong to port p
+and bits 64 to 71 to the top. A chain may invert, and the netlist shift test
+traces each chain's length and inversion from the netlist.
 
 The tester runs a pattern as follows.
 
@@ -422,7 +449,7 @@ Pin             Dir    Function
 ``mbist_fail``  out    some SRAM failed, valid while ``mbist_done`` is high
 ==============  =====  ==========================================================
 
-1. Reset the block in functional mode with ``clk`` running at 850 MHz, and
+1. Reset the block in functional mode with ``clk`` running at 1 GHz, and
    stop the traffic: no stream valid and no register access.
 2. Raise ``mbist_en``. Five controllers, one in each partition and one in the
    top, test their eight SRAMs at once. Each takes ``mbist_en`` through a
@@ -430,8 +457,9 @@ Pin             Dir    Function
    once and ``reg_ack`` stays low.
 3. Keep ``mbist_en`` high. A controller makes ten passes over 256 words, so
    ``mbist_done`` rises 2,560 to 2,576 cycles of ``clk`` after ``mbist_en``
-   (the netlist test's window). It rose after 2,567 cycles on the final
-   netlists at each of eight phases of ``mbist_en`` (run ``closure-1.2``).
+   (the netlist test's window). It rose after 2,567 cycles, 2.567 us at
+   1 GHz, on release 1.2's final netlists at each of eight phases of
+   ``mbist_en`` (run ``closure-1.2``).
 4. Read ``mbist_fail`` while ``mbist_done`` is high. Both are registered in
    the top's core domain, two stages behind the controllers.
 5. Lower ``rst_n``, then ``mbist_en``, and hold ``rst_n`` low for at least 16
@@ -445,15 +473,17 @@ engine directly, so that they stop as it rises. The state that those gates
 leave behind is cleared by the reset of step 5, which must therefore come
 before ``mbist_en`` falls.
 
-The five synchronizers lie across the die. At the slow corner a rising edge
-of ``mbist_en`` reaches ``u_port0``'s first stage about 0.24 ns after the
-pin and ``u_port3``'s about 1.18 ns after it, the top's about 0.72 ns. From an
-edge with no fixed relation to ``clk`` the controllers can therefore start one
-cycle apart. Each tests only its own SRAMs, ``mbist_done`` is the AND of the
-five and ``mbist_fail`` the OR, so the result is the same and ``mbist_done``
-can rise one cycle later. In simulation all five start in the same cycle.
-Release 1.1's top sampled ``mbist_en`` in its controller without a
-synchronizer (``runs/async-inputs.rst``).
+The five synchronizers lie across the die. On release 1.2's layouts (run
+``closure-1.2``) a rising edge of ``mbist_en`` reaches ``u_port0``'s first
+stage at the slow corner about 0.24 ns after the pin and ``u_port3``'s about
+1.18 ns after it, the top's about 0.72 ns. That spread of 944 ps is just under
+the 1.000 ns period. From an edge with no fixed relation to ``clk`` the
+controllers can therefore start one cycle apart, as in release 1.2. Each tests
+only its own SRAMs, ``mbist_done`` is the AND of the five and ``mbist_fail``
+the OR, so the result is the same and ``mbist_done`` can rise one cycle later.
+In simulation all five start in the same cycle. Release 1.1's top sampled
+``mbist_en`` in its controller without a synchronizer (runs, "Inputs with no
+fixed clock relation, release 1.2").
 
 Stream ports outside functional mode
 ------------------------------------

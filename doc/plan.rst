@@ -11,7 +11,7 @@ later packets of its flow, or sends it twice. The shared top level keeps the
 per-flow profiles and random state, computes the draws for all four ports
 and carries the register port.
 
-The block is built in ASAP7 at 850 MHz (1.176 ns) at the SS corner, as one
+The block is built in ASAP7 at 1 GHz (1.000 ns) at the SS corner, as one
 hardened partition placed four times and a top level. What is visible at the
 ports is specified in the Kapiti-RDE interface document. This plan gives the
 structure, the sizes and their derivation, the clocks, resets and modes, and
@@ -193,9 +193,9 @@ Sizes and margins
 =========================  ==============  ===========================================================
 Quantity                   Value           Derivation
 =========================  ==============  ===========================================================
-segment rate               1 per cycle     100 Gb/s is 0.39 segments of 256 bits per ns, 0.46 per cycle
+segment rate               1 per cycle     100 Gb/s is 0.39 segments of 256 bits in a 1 ns cycle
 packet rate                1 per 5 cycles  a 64-byte packet with 20 bytes of preamble and gap takes
-                                           6.72 ns, 5.7 cycles
+                                           6.72 ns, 6.7 cycles
 buffer pages               512             two banks of 256 pages, one segment a page
 largest packet             288 pages       9,216 bytes
 held page cap              224             512 minus one largest packet
@@ -205,7 +205,7 @@ credits                    4               a round trip of 10 to 12 cycles at on
                                            cycles needs three; the fourth covers the outer ports
 descriptors                64              packets in flight are those held plus about three per
                                            round trip; 64 covers 48 held entries and the queue
-table clear                256 cycles      one word per bank per cycle, 301 ns
+table clear                256 cycles      one word per bank per cycle, 256 ns
 held entries               16              32 planned; 16, the lowest accepted, brings the partition
                                            nearest its estimate
 =========================  ==============  ===========================================================
@@ -346,7 +346,11 @@ Each budget below is written once in the level's functional constraints as an
 expression of the period (``core_period``), so that a change of the period
 moves them all. The stream port budgets, the register port's 5 ns each way
 and the test clocks are fixed in picoseconds by the specification and do not
-follow the period.
+follow the period. The 1.176 ns column gives release 1.2's figures, which its
+constraints set in picoseconds. The rules give the same figures there, except
+the decision and configuration split (696 and 445 ps) and the partition's
+test pins (694 ps), which release 1.2 had rounded to the values shown. The
+SRAM derate does not follow the period and was raised for the grade.
 
 ==============================  =======================  =========  =========  ====================================
 Budget                          Rule                     1.176 ns   1.000 ns   Where
@@ -363,7 +367,7 @@ reset minimum length            16 core cycles           18.8 ns    16.0 ns    b
                                                                                partitions' reset pins
 register port crossings         one core period          1,176 ps   1,000 ps   ``reg`` to ``core`` and back
 ``mbist_en`` across the top     two core periods         2,352 ps   2,000 ps   its spread across the die is 944 ps
-                                                                               at SS
+                                                                               at SS on release 1.2's layout
 ``mbist_en`` in a partition     one core period          1,176 ps   1,000 ps
 SRAM typical-view derate        40% either way           10%        40%        the kit's cells are 1.35 to 1.42
                                                                                times slower at SS than at TT
@@ -509,9 +513,9 @@ Power
 -----
 
 The functional workload is 64-byte packets at one per five cycles on every
-port, 30% held and 10% duplicated, with 4 mW per SRAM. The shift workload is
-continuous shift with 0.5 mW per SRAM. Static IR drop must stay within 3% of
-the supply at 1.25 times either workload's peak power. Drop is linear in
+port, 30% held and 10% duplicated, with 4.71 mW per SRAM. The shift workload
+is continuous shift with 0.5 mW per SRAM. Static IR drop must stay within 3%
+of the supply at 1.25 times either workload's peak power. Drop is linear in
 current, so the limit at the measured power is 2.4%, shared as 0.5% inside a
 partition (from its M6 pins to its cells) and 1.9% in the top (from the bumps
 to the partition pins and the top's cells).

@@ -118,6 +118,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", nargs=5, action="append", required=True,
                         metavar=("LABEL", "BUILD", "MAKE_LOG", "PORT_REPORT", "TOP_REPORT"))
+    parser.add_argument("--changes", action="store_true",
+                        help="list each figure's change in place of judging kept margins, for releases at different clocks")
     args = parser.parse_args()
     if len(args.release) != 2:
         parser.error("give two releases, the older first")
@@ -128,9 +130,14 @@ def main():
         print(f"FAIL release figures: {error}", file=sys.stderr)
         return 1
 
-    table = [("Figure", old.label, new.label, "Margin kept")]
+    table = [("Figure", old.label, new.label, "Change" if args.changes else "Margin kept")]
     lost = 0
     for (name, before, kind), (_, after, _) in zip(old_rows, new_rows):
+        if args.changes:
+            change = "" if isinstance(before, str) or isinstance(after, str) else f"{after - before:+,.3f}" \
+                if abs(after - before) < 10 else f"{after - before:+,.1f}"
+            table.append((name, show(before, kind), show(after, kind), change))
+            continue
         if kind == "slack":
             kept = "yes" if after >= before else "no"
         elif kind == "under":
@@ -147,6 +154,9 @@ def main():
     for row in table[1:]:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(rule)
+    if args.changes:
+        print(f"\nPASS release figures: {len(table) - 1} figures of both releases read")
+        return 0
     judged = sum(1 for row in table[1:] if row[3])
     if lost:
         print(f"\nFAIL release figures: {lost} of {judged} figures with a margin lost some against {old.label}")
