@@ -55,7 +55,8 @@ foreach group {0 1 2 3 top} {
   # partitions' scan_in pins, and with scan_en low every flop takes D
   # (make check-scan-inputs proves both on the layout). Their setup check
   # across the die is therefore false here; hold is kept, shift times them.
-  set_false_path -setup -from $scan_inputs($group)
+  # Those that end in the register domain keep the crossing's bound below.
+  set_false_path -setup -from $scan_inputs($group) -to [get_clocks core]
 }
 set_output_delay {*}$core_edge -max $test_budget $memory_test_outputs
 set_output_delay {*}$core_edge -min 0 $memory_test_outputs
