@@ -55,9 +55,15 @@ foreach group {0 1 2 3 top} {
   # partitions' scan_in pins, and with scan_en low every flop takes D
   # (make check-scan-inputs proves both on the layout). Their setup check
   # across the die is therefore false here; hold is kept, shift times them.
-  # Those that end in the register domain keep the crossing's bound below.
   set_false_path -setup -from $scan_inputs($group) -to [get_clocks core]
 }
+
+# Three of the top's chains start on register-port flops, so their scan inputs
+# cross into the register domain. They keep a crossing bound of one reg_clk
+# period, which no repair chases; a bound of one core period, counted from the
+# core clock's mean arrival, had the tree and repair chase them in a trial.
+set_max_delay -ignore_clock_latency 10000 -from $scan_inputs(top) -to [get_clocks reg]
+
 set_output_delay {*}$core_edge -max $test_budget $memory_test_outputs
 set_output_delay {*}$core_edge -min 0 $memory_test_outputs
 
