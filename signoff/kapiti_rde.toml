@@ -110,6 +110,13 @@ modes = ["mbist"]
 reason = "stops the credits and the register port's engine as BIST starts; traffic has stopped before mbist_en rises, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func", "mbist"]
+reason = "the scan inputs have no setup check in these modes: they reach only SI pins (make check-scan-inputs), and with scan_en held low no flop takes SI; the tester changes them only in shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.request"]
 reason = "the register port's request, into the core domain"
