@@ -3,44 +3,156 @@ Kapiti-RDE release notes
 
 Every release of Kapiti-RDE is signed off at one commit and rebuilds from a
 clean checkout of that commit. Releases 1.0 to 1.2 run the core clock at
-850 MHz (1,176 ps at SS). Release 2.0 is the 1 GHz speed grade.
+850 MHz (1,176 ps at SS). Release 2.0 is the 1 GHz speed grade (1,000 ps at
+SS).
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the head of ``main`` and is not signed off. It is a drop-in
-for release 1.2, with the same die, pins and pin order, and its core clock is
-1.000 ns at SS. Its figures will come with its release run. Until then the
-README's "Targets" section gives release 1.2's figures.
+Release 2.0 is commit ``36863b0``, the 1 GHz speed grade: the core clock at
+1.000 ns at SS (5% OCV, 35 ps setup uncertainty, hold also at FF), as a
+drop-in for release 1.2. Function, cycle figures, die, pins and pin order,
+bumps, routing layers, modes, chains, the shift and register-port clocks,
+the port budgets in picoseconds, the SLVT and hold-buffer shares and the IR
+drop limits stay as they are. Release 2.0 is not yet signed off at one
+commit: the partition is, the top not yet (below).
 
-Changes at the head so far:
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+To rebuild release 2.0, run ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout with an empty build folder. The release run ``closure-2.0``
+ran ``make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 THREADS=4`` on
+commit ``36863b0`` from 19:43 UTC. Its partition signed off (SIGNOFF PASS,
+29 passed), and ``signoff run --release`` on the partition's layout followed.
+Its top failed one check, ``crossings``: with no setup check from the scan
+inputs in func and mbist, the check took them as asynchronous and found 64
+unlisted crossings into the partitions' ``scan_in`` pins. The run was
+stopped there (21:10). Commit ``fce445b`` lists those crossings and changes
+nothing else; on the run's layouts with its configuration the top passes
+``crossings``, ``slack``, ``electrical``, ``power``, ``ir``, ``clocks``,
+``constrained``, ``exceptions`` and ``sdc`` (run ``closure-2.0-top``). A
+whole ``make signoff`` at ``fce445b`` and ``signoff run --release`` at both
+levels are what is left. Trials ``a3`` and ``a4`` and the release run placed
+and routed with ``THREADS=4``, and the release run's partition layout
+(``final.def``) equals trial ``a4``'s byte for byte. The run record "Closure
+of the 1 GHz grade" gives the trials, the path classes before and after, and
+the figures against release 1.2; "Timing baseline of the 1 GHz grade" the
+classes before any change.
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 1.2's ECO is folded into the sources. ``rtl/`` has the top's BIST
-  start through ``u_mbist_sync``, and ``tb/``, ``models/`` and ``tests/sim/``
-  hold the BIST run at eight phases of ``mbist_en``. The ``eco/`` folder, its
-  make rules (``make eco-src``, ``make eco-layout``) and the configurations
-  ``signoff/kapiti_port_eco.toml`` and ``signoff/kapiti_rde_eco.toml`` are
-  gone, and both levels are built from their RTL.
-- Each level has one sign-off configuration, ``signoff/kapiti_port.toml`` and
-  ``signoff/kapiti_rde.toml``, for the grade that the head builds. Its
-  ``[frozen]`` table starts from release 1.2's boundary view
-  (``signoff/boundary/kapiti_port.def`` and
-  ``signoff/boundary/kapiti_rde.def``) with
-  ``keep = ["pins", "pin_order", "outline"]``.
-  ``scripts/boundary_view.py`` wrote the views from release 1.2's routed
-  layouts (run ``closure-1.2``, commit ``e743d11``).
-- The core period is 1.000 ns, and the constraints derive their budgets from
-  it.
-- The SRAM has a typical timing view only, and the sign-off now derates its
-  arcs by 40%.
-- Placement gives an input buffer to every test input that the port
-  buffering left without one. In release 1.2 the partition's ``mbist_en``
-  got its buffer from the layout ECO.
-- The routed repair (``flow/eco.tcl``) calls a procedure of the tool
-  settings, so the layout scripts name none of the router's own commands.
+  start through ``u_mbist_sync``; ``tb/``, ``models/`` and ``tests/sim/``
+  hold the BIST run at eight phases of ``mbist_en``. Both levels are built
+  from their RTL; the ``eco/`` folder and the ``*_eco`` configurations are
+  gone (release 1.2 rebuilds at its commit).
+- One sign-off configuration a level, ``signoff/kapiti_port.toml`` and
+  ``signoff/kapiti_rde.toml``, each with a ``[frozen]`` table that starts
+  from release 1.2's boundary view (``signoff/boundary/*.def``, written by
+  ``scripts/boundary_view.py`` from run ``closure-1.2``) and keeps pins, pin
+  order and outline.
+- The core period is 1.000 ns, and each level's functional constraints
+  derive every budget from it (the plan, "Budgets from the period"). The
+  SRAM's typical-view derate is 40% either way, and its functional power
+  4.71 mW (3.40 mW over its Liberty's own figure).
+- Threshold-voltage policy: every setup repair of the layout swaps
+  thresholds first, which keeps footprints, then sizes and buffers within
+  the level's area budget (58% of the partition's core, 77% of the top's),
+  aiming 15 ps past zero. SLVT stays far under 32%.
+- The top's scan inputs have no setup check in func and mbist, where
+  ``scan_en`` is held low and no flop takes SI; ``make check-scan-inputs``
+  proves on the layout that they reach only SI pins and that every SE hangs
+  on ``scan_en``. The three that end on register-port flops keep a crossing
+  bound of one ``reg_clk`` period.
+- Placement gives the test inputs that port buffering skips (case analysis)
+  an input buffer, and keeps it and the port's net from later repair. In
+  release 1.2 the partition's ``mbist_en`` got its buffer from the ECO.
+- The own IR check models each partition copy's current at its own M6
+  supply pins after the partition's current map, not on one node at its
+  centre (run record "Partition current at its supply pins in the top's IR
+  check").
+- ``make path-classes`` lists setup paths by class at each level and in the
+  flat design.
+- The routed repair calls a procedure of the tool settings, so the layout
+  scripts name none of the router's own commands. The README is short; the
+  release history is here.
+- The RTL, the pipeline and the cycle figures are release 1.2's: no class
+  needed an RTL change (design review, case G4).
 
-``make check`` no longer makes patched sources. It runs the sign-off's
-function checks on ``signoff/kapiti_rde.toml``.
+Figures
+~~~~~~~
+
+Release 2.0 against release 1.2 (runs ``closure-1.2`` and ``closure-2.0``;
+the top's sign-off figures from run ``closure-2.0-top``):
+
+=============================================  ==================  ==================
+Figure                                         1.2 (850 MHz)       2.0 (1 GHz)
+=============================================  ==================  ==================
+partition setup / hold, func SS (ps)           +69.1 / +26.5       +11.0 / +32.1
+partition setup / hold, func FF (ps)           +247.8 / +11.5      +179.8 / +12.2
+top setup / hold, func SS (ps)                 +55.4 / +41.7       +51.3 / +30.5
+top setup / hold, func FF (ps)                 +321.9 / +15.2      +209.2 / +14.6
+flat setup / hold, func SS (ps)                +43.9 / +27.4       +32.3 / +29.3
+flat setup / hold, func FF (ps)                +331.4 / +13.2      +205.3 / +13.1
+shift edges, SS / FF (ps)                      430 / 594           471.4 / 617.7
+SLVT, partition / top                          0.60% / 4.52%       8.22% / 14.85%
+hold buffers, partition / top                  2.48% / 3.57%       2.81% / 4.76%
+power, func (mW), partition / top              43.0 / 206.5        51.3 / 245.8
+IR drop sign-off, partition / top              0.198% / 1.488%     0.190% / 1.772%
+IR drop own map func, partition / top          0.200% / 1.700%     0.190% / 1.053%
+IR drop own map shift, partition / top         0.317% / 1.114%     0.326% / 1.317%
+cells after layout, partition / top            42,372 / 23,452     43,228 / 24,502
+cell area (um2), partition / top               7,794.9 / 3,207.8   7,864.5 / 3,352.1
+outline (um2), partition / top                 24,681 / 146,677    24,681 / 146,677
+=============================================  ==================  ==================
+
+The own top map of 2.0 takes each partition copy's current at its supply
+pins; release 1.2's took it at one node a copy (1.045% with the pin model on
+release 1.2's layout at 1 GHz).
+
+Noticed and not settled at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout's repairs stop a few picoseconds past their aim, and a small
+  change of the netlist moves the end figure by 5 to 10 ps (trials ``a1``
+  and ``a2``). The partition's sign-off setup slack is +11.0 ps. Its worst
+  end by path class is a configuration write (``cfg_wdata[4]`` to
+  ``u_regs.hold_cap[5]``, +11.4 ps, on the partition's 376 ps side of the
+  split), which also carries a 41 ps hold buffer: the configuration inputs
+  bind setup and hold at once, as in release 1.0.
+- The top's two BIST-start synchronizer flops are now plain flops like
+  every other synchronizer flop, since the head builds them from RTL and the
+  scan swap keeps synchronizers out of the chains. In release 1.2's ECO they
+  were scan flops, as that release asked. The chains hold 53,960 flops
+  against 53,962.
+- The top's scan inputs have no setup check in func and mbist. Their hold
+  check stays, shift times them, and ``make check-scan-inputs`` proves the
+  reason on each layout. Three of them cross into the register domain with
+  a bound of one ``reg_clk`` period, which means nothing for timing there,
+  since SI is not sampled.
+- Two release runs were stopped and one failed before the release run
+  (run record "Closure of the 1 GHz grade"): the port-buffer rule on
+  ``mbist_en``, the core-to-register bound on three scan inputs, and the
+  crossings check's unlisted scan inputs. The first stopped run's activity
+  simulation went on and wrote two lines ("window run ... exit 2", "FAIL
+  activity") into the next run's log; that run's own activity simulation
+  passed.
+- The own IR map's partition-pin model carries each cell's current straight
+  up to the M6 strip above it, and the partition's own drop is not added to
+  the top's (run record "Partition current at its supply pins in the top's
+  IR check").
+- Path classes count each endpoint in the class of its worst path, so an
+  endpoint can change class between runs; the top's endpoint count depends
+  on whether the timer is first asked for the worst slack or for paths
+  (10,219 against 10,291 on release 1.2's layout).
+- Latency is still exactly the limit of 20 cycles, and four ports on one
+  bank in one grant slot still lose a cycle (``+test=collide4``), as in
+  release 1.2.
+- SRAM timing and power stay estimates: the SRAM has a typical view only,
+  derated 40%, and its power is the specification's figure scaled with the
+  clock.
 
 Release 1.2
 -----------

@@ -35,6 +35,18 @@ eco-trial-b         work tree    partition  ECO, fill, GDS      +64.8   0       
 eco-trial-b         work tree    top        ECO, fill, GDS      +30.6   0       +18.1  --        0    3,208
 closure-1.2         ``e743d11``  partition  ECO, fill, GDS      +64.8   0       +13.2  --        0    7,795
 closure-1.2         ``e743d11``  top        ECO, fill, GDS      +30.6   0       +18.1  --        0    3,208
+baseline-1ghz       ``b32d4e4``  partition  detailed placement  +45.6   0       --     --        --   --
+baseline-1ghz       ``b32d4e4``  top        detailed placement  -31.5   -254    --     --        --   --
+trial-a0            ``b32d4e4``  partition  fill, GDS           +9.9    0       +10.1  2         0    7,890
+trial-a0            ``b32d4e4``  top        fill, GDS           +10.8   0       +18.1  39        0    3,304
+trial-a1            ``46aa07c``  partition  fill, GDS           +7.9    0       +13.1  12        0    7,861
+trial-a1            ``46aa07c``  top        fill, GDS           +14.9   0       +18.0  61        0    3,274
+trial-a2            ``81f6689``  partition  fill, GDS           +2.2    0       +13.1  12        0    7,861
+trial-a2            ``81f6689``  top        fill, GDS           +17.9   0       +18.1  77        0    3,340
+trial-a3            ``46d66cf``  partition  fill, GDS           +11.2   0       +13.2  12        0    7,943
+trial-a3            ``46d66cf``  top        fill, GDS           +29.8   0       +18.1  65        0    3,352
+trial-a4            ``b93dd5d``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
+trial-a4            ``b93dd5d``  top        fill, GDS           +26.8   0       +18.0  82        0    3,361
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
