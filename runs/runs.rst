@@ -47,6 +47,8 @@ trial-a3            ``46d66cf``  partition  fill, GDS           +11.2   0       
 trial-a3            ``46d66cf``  top        fill, GDS           +29.8   0       +18.1  65        0    3,352
 trial-a4            ``b93dd5d``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
 trial-a4            ``b93dd5d``  top        fill, GDS           +26.8   0       +18.0  82        0    3,361
+closure-2.0         ``36863b0``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
+closure-2.0         ``36863b0``  top        fill, GDS           +39.3   0       +18.0  70        0    3,352
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -92,3 +94,12 @@ Records:
   a synchronizer) on release 1.1's layouts, its trials (``eco-trial-a`` and
   ``-b``), the release run ``closure-1.2`` and its release sign-off
   (``release-1.2``), with release 1.1's figures beside.
+- ``ir-partition-pins.rst``: the own IR map's partition copies drawing their
+  current at their own supply pins, on release 1.2's layout at 850 MHz and
+  1 GHz.
+- ``baseline-1ghz.rst``: the 1 GHz grade's setup paths by class before any
+  change, placed, and on release 1.2's routed layouts.
+- ``closure-2.0.rst``: the grade's trials (``trial-a0`` to ``-a4`` and a
+  stopped release run), the path classes before and after, the release run
+  ``closure-2.0`` and the top's checks on its layouts (``closure-2.0-top``),
+  with release 1.2's figures beside.
