@@ -194,7 +194,9 @@ On the same layouts, outside the stopped make: ``make sim-mbist-faults-all``
 -k sim-netlist own-checks`` (shift through 72 chains and 53,960 flops, the
 four-state reset of both levels, BIST at eight phases of ``mbist_en`` in
 2,567 cycles with all 40 SRAMs first written in one cycle, SLVT, hold
-buffers, flat timing in every mode at SS and FF, shift edges). The
+buffers, flat timing in every mode at SS and FF, shift edges, the own IR
+maps of both workloads, pin order, hand-off contents and the scan-input
+proof), all passed. The
 hand-off's pin order files equal release 1.2's byte for byte (MD5
 ``59f2f1c0`` north, ``4b0a5706`` south).
 
