@@ -14,8 +14,9 @@ Release 2.0 is commit ``36863b0``, the 1 GHz speed grade: the core clock at
 drop-in for release 1.2. Function, cycle figures, die, pins and pin order,
 bumps, routing layers, modes, chains, the shift and register-port clocks,
 the port budgets in picoseconds, the SLVT and hold-buffer shares and the IR
-drop limits stay as they are. Release 2.0 is not yet signed off at one
-commit: the partition is, the top not yet (below).
+drop limits stay as they are. Release 2.0 is commit ``fce445b``: SIGNOFF PASS
+at both levels in one clean run (``closure-2.0b``); the top's release
+sign-off is open (below).
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -31,9 +32,22 @@ unlisted crossings into the partitions' ``scan_in`` pins. The run was
 stopped there (21:10). Commit ``fce445b`` lists those crossings and changes
 nothing else; on the run's layouts with its configuration the top passes
 ``crossings``, ``slack``, ``electrical``, ``power``, ``ir``, ``clocks``,
-``constrained``, ``exceptions`` and ``sdc`` (run ``closure-2.0-top``). A
-whole ``make signoff`` at ``fce445b`` and ``signoff run --release`` at both
-levels are what is left. Trials ``a3`` and ``a4`` and the release run placed
+``constrained``, ``exceptions`` and ``sdc`` (run ``closure-2.0-top``). The
+release run ``closure-2.0b`` then ran the same make command on ``fce445b``
+from a clean clone with an empty build folder (SIGNOFF_CORES=10, from 21:10
+UTC). Its layouts equal ``closure-2.0``'s byte for byte (DEF and GDS of both
+levels). It gave SIGNOFF PASS at ``kapiti_port`` (29 passed) and at
+``kapiti_rde`` (30 passed, 23:03 UTC), with ``--record``
+(``runs/signoff.csv``); its own checks were still running at the time of
+writing, and every own check had passed on ``closure-2.0``'s identical
+layouts. ``signoff run --release`` gave SIGNOFF PASS at ``kapiti_port``
+(30 passed, on ``closure-2.0``'s partition layout, the same bytes with the
+same configuration). The top's ``signoff run --release`` on
+``closure-2.0b``'s layouts had passed every check it had finished (lock,
+size, structure, equiv, design, frozen, crossings, placement, coverage,
+bench, grid, rtl, power, lvs, parasitics, electrical, corners, slack,
+macros, IR, gatesim and routing) and was in its DRC when this was written;
+its verdict is open. Trials ``a3`` and ``a4`` and the release run placed
 and routed with ``THREADS=4``, and the release run's partition layout
 (``final.def``) equals trial ``a4``'s byte for byte. The run record "Closure
 of the 1 GHz grade" gives the trials, the path classes before and after, and

@@ -177,6 +177,16 @@ flat       scan and memory test        +173.0    u_port0/u_mbist.expected$_SDFF_
 flat       other                       +75.9     u_port2/u_egress.index[2]$_DFFE_PP_/QN      u_port2/u_egress.page[2]$_DFFE_PP_/D             98/2         u_port2/u_egress.index[2]$_DFFE_PP_ 85, u_port2/_48472_ 56, u_port2/_49672_ 53
 =========  ==========================  ========  ==========================================  ===============================================  ===========  ==================================================================================
 
+Run ``closure-2.0b``: the same make command at ``fce445b`` from a clean clone
+with an empty build folder (SIGNOFF_CORES=10, from 21:10 UTC). Its DEF and
+GDS of both levels equal ``closure-2.0``'s byte for byte. SIGNOFF PASS at
+``kapiti_port`` (29 passed) and ``kapiti_rde`` (30 passed) with ``--record``;
+top setup +51.3 ps (func SS), hold +14.6 ps (func FF), IR 1.772% at
+245.8 mW. Its own checks were still running when this was written.
+``signoff run --release``: SIGNOFF PASS at ``kapiti_port`` (30 passed, on
+``closure-2.0``'s partition layout, the same bytes and configuration); the
+top's was in its DRC, every earlier check passed.
+
 Run ``closure-2.0-top``: ``signoff run signoff/kapiti_rde.toml --only
 crossings,slack,electrical,clocks,power,ir,constrained,exceptions,sdc`` at
 commit ``fce445b`` on ``closure-2.0``'s layouts. All nine checks passed

@@ -4,21 +4,21 @@ kapiti_port,bench_decision_cycles,3.839
 kapiti_port,bench_latency_cycles,20
 kapiti_port,bench_mbist_cycles,2567
 kapiti_port,bench_segment_cycles,1
-kapiti_port,bench_workload_from_ns,3485
-kapiti_port,bench_workload_to_ns,7836
-kapiti_port,cell_area_um2,7794.83
+kapiti_port,bench_workload_from_ns,3397
+kapiti_port,bench_workload_to_ns,7097
+kapiti_port,cell_area_um2,7864.48
 kapiti_port,core_area_um2,24005.1
 kapiti_port,die_area_um2,24680.9
-kapiti_port,excepted_endpoints,2562
-kapiti_port,exceptions,17
-kapiti_port,hold_slack_ns,0.011507
-kapiti_port,max_delays_ns,22.816
-kapiti_port,period_ns,1.176
-kapiti_port,power_mw,43.0308
-kapiti_port,setup_slack_ns,0.069118
-kapiti_port,synth_cells,36006
-kapiti_port,timed_endpoints,95740
-kapiti_port,wire_length_um,341027
+kapiti_port,excepted_endpoints,6390
+kapiti_port,exceptions,18
+kapiti_port,hold_slack_ns,0.012193
+kapiti_port,max_delays_ns,21
+kapiti_port,period_ns,1
+kapiti_port,power_mw,51.2654
+kapiti_port,setup_slack_ns,0.011038
+kapiti_port,synth_cells,35985
+kapiti_port,timed_endpoints,95753
+kapiti_port,wire_length_um,336117
 kapiti_port_eco,bench_collide_lost_cycles,0
 kapiti_port_eco,bench_decision_cycles,3.839
 kapiti_port_eco,bench_latency_cycles,20
@@ -44,21 +44,21 @@ kapiti_rde,bench_decision_cycles,3.839
 kapiti_rde,bench_latency_cycles,20
 kapiti_rde,bench_mbist_cycles,2567
 kapiti_rde,bench_segment_cycles,1
-kapiti_rde,bench_workload_from_ns,3485
-kapiti_rde,bench_workload_to_ns,7836
-kapiti_rde,cell_area_um2,3206.99
+kapiti_rde,bench_workload_from_ns,3397
+kapiti_rde,bench_workload_to_ns,7097
+kapiti_rde,cell_area_um2,3352.12
 kapiti_rde,core_area_um2,144489
 kapiti_rde,die_area_um2,146677
-kapiti_rde,excepted_endpoints,1158
-kapiti_rde,exceptions,26
-kapiti_rde,hold_slack_ns,0.015183
-kapiti_rde,max_delays_ns,43.992
-kapiti_rde,period_ns,1.176
-kapiti_rde,power_mw,206.495
-kapiti_rde,setup_slack_ns,0.055353
-kapiti_rde,synth_cells,15944
-kapiti_rde,timed_endpoints,34509
-kapiti_rde,wire_length_um,428715
+kapiti_rde,excepted_endpoints,1527
+kapiti_rde,exceptions,30
+kapiti_rde,hold_slack_ns,0.013364
+kapiti_rde,max_delays_ns,53
+kapiti_rde,period_ns,1
+kapiti_rde,power_mw,245.837
+kapiti_rde,setup_slack_ns,0.051336
+kapiti_rde,synth_cells,15431
+kapiti_rde,timed_endpoints,34385
+kapiti_rde,wire_length_um,445098
 kapiti_rde_eco,bench_collide_lost_cycles,0
 kapiti_rde_eco,bench_decision_cycles,3.839
 kapiti_rde_eco,bench_latency_cycles,20

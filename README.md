@@ -17,20 +17,19 @@ The picture is the routed top of release 2.0 (run `closure-2.0`), drawn by
 
 The head is release 2.0, the 1 GHz speed grade, a drop-in for release 1.2
 with the same die, pins and pin order and a core clock of 1.000 ns at SS.
-Release 2.0 is not yet signed off at one commit. Its release run at commit
-`36863b0` (run `closure-2.0`) signed off the partition and failed the top on
-one check, `crossings` (the scan inputs into the partitions were not
-listed). Commit `fce445b` lists them; on the same layouts the top then
-passes its timing, crossing, electrical, power and IR checks. A whole
-`make signoff` at `fce445b` and `signoff run --release` at both levels
-are what is left before the release (release notes, "Release 2.0").
-The last signed-off release is 1.2 at commit `e743d11`.
+Release 2.0 is commit `fce445b`. One `make signoff` from a clean checkout
+with an empty build folder (run `closure-2.0b`) gave SIGNOFF PASS at
+`kapiti_port` and `kapiti_rde`, and `signoff run --release` gave SIGNOFF PASS
+at `kapiti_port`. The top's `signoff run --release` had not finished when
+this was written, so release 2.0 is not yet released; the release notes'
+"Release 2.0" says what is open. The last released version is 1.2 at commit
+`e743d11`.
 
 ## Targets
 
-Figures are release 2.0's, from the layouts of commit `36863b0` (run
-`closure-2.0`), which commit `fce445b` rebuilds byte for byte, unless a row
-says otherwise. Release 1.2's figures stand beside them in the run record
+Figures are release 2.0's (commit `fce445b`, run `closure-2.0b`, whose
+layouts equal those of run `closure-2.0` at `36863b0` byte for byte; the own
+checks were taken on `closure-2.0`'s) unless a row says otherwise. Release 1.2's figures stand beside them in the run record
 "Closure of the 1 GHz grade" and in the release notes.
 
 | Target | Specification | Measured | State |
@@ -51,14 +50,14 @@ says otherwise. Release 1.2's figures stand beside them in the run record
 | stream ports, as constrained | 530 ps in on the north streams, 470 ps out on the south streams | as specified, from the core clock's mean arrival, func and mbist | met (slack below) |
 | register port, as constrained | 5 ns each way | 5,000 ps from `reg_clk`'s mean arrival | met (slack below) |
 | partition slack, every mode and corner | not negative | setup +11.0 ps (func, SS), hold +12.2 ps (func, FF) | met |
-| top slack, every mode and corner | not negative | setup +51.3 ps (func, SS), hold +14.6 ps (func, FF), on the layouts of `36863b0` with the configuration of `fce445b` | met, not yet in a whole sign-off |
+| top slack, every mode and corner | not negative | setup +51.3 ps (func, SS), hold +14.6 ps (func, FF) | met |
 | flat timing across the hierarchy | not negative | worst setup +32.3 ps (func, SS), worst hold +13.1 ps (func and capture, FF); shift +1,701.8 ps and +13.3 ps | met |
 | detailed-route markers | none | 0 and 0 | met |
 | hold buffers | under 10% of cell area (release 1.2: 2.48% and 3.57%) | partition 2.81% (2,823 cells), top 4.76% (2,320 cells) | met |
 | SLVT share | at most 32% | partition 8.22%, top 14.85% | met |
 | shift edges of five groups | 300 ps apart at SS and FF | 471.4 ps at SS, 617.7 ps at FF | met |
 | static IR drop, partition | 0.5% at measured power | sign-off 0.190% func (51.3 mW); own maps 0.190% func, 0.326% shift | met (estimate) |
-| static IR drop, top | 1.9% at measured power | sign-off 1.772% func (245.8 mW, on the layouts of `36863b0` with the configuration of `fce445b`); own maps 1.053% func, 1.317% shift, with each partition's current at its supply pins | met (estimate), not yet in a whole sign-off |
+| static IR drop, top | 1.9% at measured power | sign-off 1.772% func (245.8 mW); own maps 1.053% func, 1.317% shift, with each partition's current at its supply pins | met (estimate) |
 | scan chains | 16 per partition, 8 in the top, within 5% | 72 chains pass a shift through, 53,960 flops; 791 to 792 flops a chain in the partition, 412 in the top | met |
 | memory BIST, 40 SRAMs | passes at core speed, each SRAM's fault seen | passes on the final netlists in 2,567 cycles at each of eight phases of `mbist_en`, all 40 first written in one cycle; a stuck bit in each of the 40 alone fails it (`make sim-mbist-faults-all`) | met |
 | equivalence | final netlists equal to synthesis and RTL | both levels (the sign-off's `equiv` and `rtl`) | met |
@@ -104,7 +103,7 @@ that `scripts/boundary_view.py` wrote from release 1.2's routed layout.
 
 | Release | Commit | Core clock | State | How to build |
 |---|---|---|---|---|
-| 2.0 | head of `main` (`fce445b` for its layouts) | 1 GHz (1.000 ns at SS) | partition signed off at `36863b0`; top not yet signed off at one commit | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout |
+| 2.0 | `fce445b` | 1 GHz (1.000 ns at SS) | SIGNOFF PASS at both levels (run `closure-2.0b`); the top's release sign-off open | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `fce445b` with an empty build folder |
 | 1.2 | `e743d11` | 850 MHz | signed off (runs `closure-1.2`, `release-1.2`) | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `e743d11` with an empty build folder |
 | 1.1 | `732c6fc` | 850 MHz | signed off (runs `closure-1.1`, `release-1.1`) | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `732c6fc` with an empty build folder |
 | 1.0 | `7398841` | 850 MHz | signed off (runs `closure-clean`, `release-1.0`) | `make signoff` from a clean checkout of `7398841` |
