@@ -67,20 +67,20 @@ Trials
    ``reg_clk`` period (commit ``36863b0``, the release commit); SI is not
    sampled in func or mbist, so no tighter bound means anything there.
 
-==========  ===========  =========  ======  =====  =============  ============  =============
-Trial       Commit       Level      Placed  Setup  Hold           Cell area um2  Hold buffers
-==========  ===========  =========  ======  =====  =============  ============  =============
-a0          ``b32d4e4``  partition  +45.6   +9.9   +10.1          7,890.4       2.90%
-a0          ``b32d4e4``  top        -31.5   +10.8  +18.1          3,303.8       3.25%
-a1          ``46aa07c``  partition  +28.9   +7.9   +13.1          7,860.7       3.03%
-a1          ``46aa07c``  top        +48.2   +14.9  +18.0          3,273.9       3.25%
-a2          ``81f6689``  partition  +28.9   +2.2   +13.1          7,861.3       3.03%
-a2          ``81f6689``  top        +45.9   +17.9  +18.1          3,340.0       4.29%
-a3          ``46d66cf``  partition  +32.3   +11.2  +13.2          7,942.7       3.57%
-a3          ``46d66cf``  top        +53.0   +29.8  +18.1          3,351.6       4.42%
-a4          ``b93dd5d``  partition  +50.1   +10.7  +13.1          7,864.5       2.81%
-a4          ``b93dd5d``  top        +68.2   +26.8  +18.0          3,361.2       4.24%
-==========  ===========  =========  ======  =====  =============  ============  =============
+=====  ===========  =========  ======  =====  =====  =============  ============
+Trial  Commit       Level      Placed  Setup  Hold   Cell area um2  Hold buffers
+=====  ===========  =========  ======  =====  =====  =============  ============
+a0     ``b32d4e4``  partition  +45.6   +9.9   +10.1  7,890.4        2.90%
+a0     ``b32d4e4``  top        -31.5   +10.8  +18.1  3,303.8        3.25%
+a1     ``46aa07c``  partition  +28.9   +7.9   +13.1  7,860.7        3.03%
+a1     ``46aa07c``  top        +48.2   +14.9  +18.0  3,273.9        3.25%
+a2     ``81f6689``  partition  +28.9   +2.2   +13.1  7,861.3        3.03%
+a2     ``81f6689``  top        +45.9   +17.9  +18.1  3,340.0        4.29%
+a3     ``46d66cf``  partition  +32.3   +11.2  +13.2  7,942.7        3.57%
+a3     ``46d66cf``  top        +53.0   +29.8  +18.1  3,351.6        4.42%
+a4     ``b93dd5d``  partition  +50.1   +10.7  +13.1  7,864.5        2.81%
+a4     ``b93dd5d``  top        +68.2   +26.8  +18.0  3,361.2        4.24%
+=====  ===========  =========  ======  =====  =====  =============  ============
 
 Path classes before and after
 -----------------------------
@@ -180,12 +180,111 @@ flat       other                       +75.9     u_port2/u_egress.index[2]$_DFFE
 Run ``closure-2.0b``: the same make command at ``fce445b`` from a clean clone
 with an empty build folder (SIGNOFF_CORES=10, from 21:10 UTC). Its DEF and
 GDS of both levels equal ``closure-2.0``'s byte for byte. SIGNOFF PASS at
-``kapiti_port`` (29 passed) and ``kapiti_rde`` (30 passed) with ``--record``;
-top setup +51.3 ps (func SS), hold +14.6 ps (func FF), IR 1.772% at
-245.8 mW. Its own checks were still running when this was written.
-``signoff run --release``: SIGNOFF PASS at ``kapiti_port`` (30 passed, on
-``closure-2.0``'s partition layout, the same bytes and configuration); the
-top's was in its DRC, every earlier check passed.
+``kapiti_port`` (29 passed) and ``kapiti_rde`` (30 passed, 23:03 UTC); top
+setup +51.3 ps (func SS), hold +14.6 ps (func FF), IR 1.772% at 245.8 mW.
+The end of the working session stopped its own checks and the top's release
+sign-off (which had passed 26 checks) before they finished, so the run was
+repeated whole as ``closure-2.0c``.
+
+Run ``closure-2.0c``, the release run of release 2.0: ``make -j2 signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=4`` at ``fce445b`` from a
+clean clone with an empty build folder, 23:34 to 02:17 UTC. Its DEF, GDS
+and final netlists of both levels equal ``closure-2.0``'s and
+``closure-2.0b``'s byte for byte (MD5 of ``final.def`` ``5f7337e1`` and
+``4da48f5c``, ``final.gds`` ``de8df1a6`` and ``9c106cc2``), and so do the
+flow's own figures (the table in "Runs"). SIGNOFF PASS at ``kapiti_port``
+(29 passed, setup +11.0 ps func SS, hold +12.2 ps func FF, IR 0.190% at
+51.3 mW) and at ``kapiti_rde`` (30 passed, setup +51.3 ps, hold +14.6 ps,
+IR 1.772% at 245.8 mW), with ``--record`` renewing ``runs/signoff.csv`` (the same figures as the
+committed record).
+The make's own steps that follow, ``sim-netlist`` and ``own-checks``, all
+passed:
+shift through all 72 chains (53,960 flops) and 16 in the partition alone,
+the four-state reset of both levels, BIST at each of eight phases of
+``mbist_en`` (2,567 cycles, all 40 SRAMs first written in one cycle); SLVT
+8.22% and 14.85%; hold buffers 2.81% and 4.76%; flat timing in every mode
+at SS and FF (func SS setup +32.3 ps, func FF hold +13.1 ps, shift FF hold
++13.3 ps); shift edges 471.4 ps at SS and 617.7 ps at FF; the own IR maps
+(partition 0.190% func, 0.326% shift; top 1.053% func, 1.317% shift); pin
+order of both neighbours (1,206 and 1,272 pins, MD5 ``59f2f1c0`` and
+``4b0a5706``, equal to release 1.2's byte for byte); the hand-off's 33
+files; the scan-input proof at both levels. The make ended with exit 0.
+``make sim-mbist-faults-all`` on the same netlists: 40 of 40 SRAMs fail
+BIST alone in their own group and lane.
+
+Run ``release-2.0``: ``signoff run --release`` on ``closure-2.0c``'s
+layouts, each level with its own ``--out``. ``kapiti_port``: SIGNOFF PASS,
+30 passed (not applicable: antenna, rebuilt, levels, faults), each of its
+125 figures equal to ``closure-2.0c``'s but the RTL simulation's wall time
+(``rtl_simulation_s``). ``kapiti_rde``: SIGNOFF PASS, 31 passed (not applicable:
+antenna, rebuilt, faults), each of its 132 figures equal to
+``closure-2.0c``'s but ``rtl_simulation_s``. It ran from 01:49 to 02:37 UTC
+with ``-j 8``, the partition's from 00:29 to 01:47 with ``-j 4`` beside the
+make.
+
+Excerpts of the release run ``closure-2.0c`` (check times left out). Partition,
+``signoff/kapiti_port.toml``:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        81 of 81 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       20 of 20 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kapiti_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Top, ``signoff/kapiti_rde.toml``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    17 of 17 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        81 of 81 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       26 of 26 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kapiti_rde: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The netlist simulations and the per-SRAM fault runs on its netlists:
+
+.. code-block:: text
+
+   RESET X PASS: 6 control outputs known for 600 cycles after reset
+   SCAN PASS: 16 chains, 12666 flops, 2376 cycles
+   MBIST PASS: 2565 cycles at each of 8 phases of mbist_en, 8 SRAMs first written in cycle 4
+   RESET X PASS: 11 control outputs known for 600 cycles after reset
+   SCAN PASS: 72 chains, 53960 flops, 2376 cycles
+   MBIST PASS: 2567 cycles at each of 8 phases of mbist_en, 40 SRAMs first written in cycle 4
+   MBIST FAULTS PASS: each of 40 SRAMs fails BIST alone, in its own group and lane
+
+The release sign-off ``release-2.0``:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kapiti_port: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kapiti_rde: 31 passed; not applicable: antenna, rebuilt, faults
 
 Run ``closure-2.0-top``: ``signoff run signoff/kapiti_rde.toml --only
 crossings,slack,electrical,clocks,power,ir,constrained,exceptions,sdc`` at
@@ -213,30 +312,121 @@ hand-off's pin order files equal release 1.2's byte for byte (MD5
 Against release 1.2
 -------------------
 
-Figures of ``closure-1.2`` and ``closure-2.0`` (the top's sign-off figures
-from ``closure-2.0-top``), transcribed from their sign-off reports and own
-checks. The full table of ``scripts/release_figures.py --changes`` needs both
-levels' whole sign-off at one commit and is to come with it.
+Every figure of release 1.2 (run ``closure-1.2``, 850 MHz) and release 2.0
+(run ``closure-2.0c``, 1 GHz) that the targets name, as
+``scripts/release_figures.py`` writes them from the two runs' sign-off
+reports, own-check logs and make logs. Since the clocks differ, the last
+column gives each figure's change rather than whether margin was kept.
+Power is at each release's own clock with the same traffic per cycle. The
+own top IR map of 2.0 takes each partition copy's current at its supply pins;
+release 1.2's took it at one node a copy (1.045% with the pin model on
+release 1.2's layout at 1 GHz, run record "Partition current at its supply
+pins in the top's IR check"). The scan group ``scan_clk[4]`` has two flops
+fewer, the top's BIST-start synchronizer, which release 1.2's ECO had made
+scan flops.
 
-=============================================  ==================  ==================
-Figure                                         1.2 (850 MHz)       2.0 (1 GHz)
-=============================================  ==================  ==================
-partition setup / hold, func SS (ps)           +69.1 / +26.5       +11.0 / +32.1
-partition setup / hold, func FF (ps)           +247.8 / +11.5      +179.8 / +12.2
-top setup / hold, func SS (ps)                 +55.4 / +41.7       +51.3 / +30.5
-top setup / hold, func FF (ps)                 +321.9 / +15.2      +209.2 / +14.6
-flat setup / hold, func SS (ps)                +43.9 / +27.4       +32.3 / +29.3
-flat setup / hold, func FF (ps)                +331.4 / +13.2      +205.3 / +13.1
-shift edges, SS / FF (ps)                      430 / 594           471.4 / 617.7
-SLVT, partition / top                          0.60% / 4.52%       8.22% / 14.85%
-hold buffers, partition / top                  2.48% / 3.57%       2.81% / 4.76%
-power, func (mW), partition / top              43.0 / 206.5        51.3 / 245.8
-IR drop sign-off, partition / top              0.198% / 1.488%     0.190% / 1.772%
-IR drop own map func, partition / top          0.200% / 1.700%     0.190% / 1.053%
-IR drop own map shift, partition / top         0.317% / 1.114%     0.326% / 1.317%
-cells after layout, partition / top            42,372 / 23,452     43,228 / 24,502
-cell area (um2), partition / top               7,794.9 / 3,207.8   7,864.5 / 3,352.1
-outline (um2), partition / top                 24,681 / 146,677    24,681 / 146,677
-=============================================  ==================  ==================
+.. code-block:: text
 
+   python3 scripts/release_figures.py --changes \
+     --release 1.2 <closure-1.2 build> <closure-1.2 make log> kapiti_port_eco kapiti_rde_eco \
+     --release 2.0 <closure-2.0c build> <closure-2.0c make log> kapiti_port kapiti_rde
 
+==============================================  =======================  =======================  ========
+Figure                                          1.2                      2.0                      Change
+==============================================  =======================  =======================  ========
+partition setup slack, func SS (ps)             69.1                     11.0                     -58.1
+partition hold slack, func SS (ps)              26.5                     32.1                     +5.620
+partition setup slack, func TT (ps)             188.4                    126.3                    -62.1
+partition hold slack, func TT (ps)              20.7                     22.1                     +1.435
+partition setup slack, func FF (ps)             247.8                    179.8                    -68.0
+partition hold slack, func FF (ps)              11.5                     12.2                     +0.686
+partition setup slack, shift SS (ps)            1,579.4                  1,607.9                  +28.4
+partition hold slack, shift SS (ps)             26.5                     32.1                     +5.620
+partition setup slack, shift TT (ps)            1,684.5                  1,697.3                  +12.9
+partition hold slack, shift TT (ps)             20.7                     22.1                     +1.435
+partition setup slack, shift FF (ps)            1,743.5                  1,748.9                  +5.438
+partition hold slack, shift FF (ps)             13.2                     12.2                     -1.004
+partition setup slack, capture SS (ps)          1,415.6                  1,515.0                  +99.4
+partition hold slack, capture SS (ps)           26.5                     32.1                     +5.620
+partition setup slack, capture TT (ps)          1,560.7                  1,630.3                  +69.6
+partition hold slack, capture TT (ps)           20.7                     22.1                     +1.435
+partition setup slack, capture FF (ps)          1,634.2                  1,685.5                  +51.2
+partition hold slack, capture FF (ps)           11.5                     12.2                     +0.686
+partition setup slack, mbist SS (ps)            69.1                     11.0                     -58.1
+partition hold slack, mbist SS (ps)             26.5                     32.1                     +5.620
+partition setup slack, mbist TT (ps)            188.4                    126.3                    -62.1
+partition hold slack, mbist TT (ps)             20.7                     22.1                     +1.435
+partition setup slack, mbist FF (ps)            247.8                    179.8                    -68.0
+partition hold slack, mbist FF (ps)             11.5                     12.2                     +0.686
+top setup slack, func SS (ps)                   55.4                     51.3                     -4.017
+top hold slack, func SS (ps)                    41.7                     30.5                     -11.1
+top setup slack, func TT (ps)                   243.2                    154.4                    -88.8
+top hold slack, func TT (ps)                    27.3                     23.1                     -4.257
+top setup slack, func FF (ps)                   321.9                    209.2                    -112.7
+top hold slack, func FF (ps)                    15.2                     14.6                     -0.563
+top setup slack, shift SS (ps)                  2,098.8                  2,095.2                  -3.584
+top hold slack, shift SS (ps)                   41.7                     38.1                     -3.556
+top setup slack, shift TT (ps)                  2,345.6                  2,338.8                  -6.817
+top hold slack, shift TT (ps)                   27.3                     25.6                     -1.716
+top setup slack, shift FF (ps)                  2,472.7                  2,470.3                  -2.398
+top hold slack, shift FF (ps)                   16.6                     13.4                     -3.216
+top setup slack, capture SS (ps)                1,783.7                  1,690.9                  -92.8
+top hold slack, capture SS (ps)                 41.7                     28.2                     -13.4
+top setup slack, capture TT (ps)                2,113.1                  2,077.3                  -35.8
+top hold slack, capture TT (ps)                 27.3                     23.2                     -4.124
+top setup slack, capture FF (ps)                2,290.4                  2,281.7                  -8.699
+top hold slack, capture FF (ps)                 15.2                     14.6                     -0.563
+top setup slack, mbist SS (ps)                  55.4                     51.3                     -4.017
+top hold slack, mbist SS (ps)                   41.7                     30.5                     -11.1
+top setup slack, mbist TT (ps)                  243.2                    154.4                    -88.8
+top hold slack, mbist TT (ps)                   27.3                     23.1                     -4.257
+top setup slack, mbist FF (ps)                  321.9                    209.2                    -112.7
+top hold slack, mbist FF (ps)                   15.2                     14.6                     -0.563
+flat setup slack, func SS (ps)                  43.9                     32.3                     -11.6
+flat hold slack, func SS (ps)                   27.4                     29.3                     +1.900
+flat setup slack, func FF (ps)                  331.4                    205.3                    -126.1
+flat hold slack, func FF (ps)                   13.2                     13.1                     -0.100
+flat setup slack, shift SS (ps)                 1,773.1                  1,701.8                  -71.3
+flat hold slack, shift SS (ps)                  42.0                     38.3                     -3.700
+flat setup slack, shift FF (ps)                 2,297.3                  2,245.7                  -51.6
+flat hold slack, shift FF (ps)                  14.3                     13.3                     -1.000
+flat setup slack, capture SS (ps)               1,775.7                  1,652.8                  -122.9
+flat hold slack, capture SS (ps)                27.4                     29.3                     +1.900
+flat setup slack, capture FF (ps)               2,294.8                  2,267.6                  -27.2
+flat hold slack, capture FF (ps)                13.2                     13.1                     -0.100
+flat setup slack, mbist SS (ps)                 43.9                     32.3                     -11.6
+flat hold slack, mbist SS (ps)                  27.4                     29.3                     +1.900
+flat setup slack, mbist FF (ps)                 331.4                    205.3                    -126.1
+flat hold slack, mbist FF (ps)                  13.2                     13.1                     -0.100
+shift edges, smallest separation SS (ps)        430.0                    471.4                    +41.4
+shift edges, smallest separation FF (ps)        594.4                    617.7                    +23.3
+partition SLVT share (%)                        0.600                    8.220                    +7.620
+partition hold buffers, share of cell area (%)  2.480                    2.810                    +0.330
+partition IR drop, sign-off functional (%)      0.198                    0.190                    -0.009
+partition IR drop, own map func (%)             0.200                    0.190                    -0.010
+partition IR drop, own map shift (%)            0.317                    0.326                    +0.009
+partition cells after layout                    42,372                   43,228                   +856.0
+partition cell area (um2)                       7,794.9                  7,864.5                  +69.6
+partition die area (um2)                        24,680.9                 24,680.9                 +0.000
+partition power, functional workload (mW)       43.0                     51.3                     +8.235
+top SLVT share (%)                              4.520                    14.8                     +10.3
+top hold buffers, share of cell area (%)        3.570                    4.760                    +1.190
+top IR drop, sign-off functional (%)            1.488                    1.772                    +0.285
+top IR drop, own map func (%)                   1.700                    1.053                    -0.647
+top IR drop, own map shift (%)                  1.114                    1.317                    +0.203
+top cells after layout                          23,452                   24,502                   +1,050.0
+top cell area (um2)                             3,207.8                  3,352.1                  +144.3
+top die area (um2)                              146,677.1                146,677.1                +0.000
+top power, functional workload (mW)             206.5                    245.8                    +39.3
+scan_clk[0]: chains, flops a chain              16, 791 to 792           16, 791 to 792
+scan_clk[1]: chains, flops a chain              16, 791 to 792           16, 791 to 792
+scan_clk[2]: chains, flops a chain              16, 791 to 792           16, 791 to 792
+scan_clk[3]: chains, flops a chain              16, 791 to 792           16, 791 to 792
+scan_clk[4]: chains, flops a chain              8, 412 to 414            8, 412 to 412
+shift through every chain                       72 chains, 53,962 flops  72 chains, 53,960 flops
+bench segment cycles                            1                        1                        +0.000
+bench decision cycles                           3.839                    3.839                    +0.000
+bench latency cycles                            20                       20                       +0.000
+bench mbist cycles                              2,567                    2,567                    +0.000
+bench collide lost cycles                       0                        0                        +0.000
+==============================================  =======================  =======================  ========

@@ -49,6 +49,10 @@ trial-a4            ``b93dd5d``  partition  fill, GDS           +10.7   0       
 trial-a4            ``b93dd5d``  top        fill, GDS           +26.8   0       +18.0  82        0    3,361
 closure-2.0         ``36863b0``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
 closure-2.0         ``36863b0``  top        fill, GDS           +39.3   0       +18.0  70        0    3,352
+closure-2.0b        ``fce445b``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
+closure-2.0b        ``fce445b``  top        fill, GDS           +39.3   0       +18.0  70        0    3,352
+closure-2.0c        ``fce445b``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
+closure-2.0c        ``fce445b``  top        fill, GDS           +39.3   0       +18.0  70        0    3,352
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -100,6 +104,8 @@ Records:
 - ``baseline-1ghz.rst``: the 1 GHz grade's setup paths by class before any
   change, placed, and on release 1.2's routed layouts.
 - ``closure-2.0.rst``: the grade's trials (``trial-a0`` to ``-a4`` and a
-  stopped release run), the path classes before and after, the release run
-  ``closure-2.0`` and the top's checks on its layouts (``closure-2.0-top``),
-  with release 1.2's figures beside.
+  stopped release run), the path classes before and after, the release runs
+  ``closure-2.0``, ``closure-2.0b`` and ``closure-2.0c`` (release 2.0
+  signed off), the top's checks on the first one's layouts
+  (``closure-2.0-top``), the release sign-off (``release-2.0``), and release
+  1.2's figures beside.
