@@ -66,24 +66,23 @@ level come from a single extraction.
 The hand-off SDCs were written from each level's final layout with the clocks
 propagated. Each budget starts at the mean clock arrival at the level's
 registers, which the files give as a reference register clock pin. The top's
-shift SDC disables the data checks of the top's scan flops by name (3,286 in
-release 1.2, run ``closure-1.2``). The partitions' scan flops (12,666 in each)
+shift SDC disables the data checks of the top's scan flops by name (3,296 in
+release 2.0, run ``closure-2.0c``). The partitions' scan flops (12,666 in each)
 are not in it, so a flat shift analysis must disable their ``CLK`` to ``D``
 checks in the same way, as the partition's own shift constraints do. The
 project's flat check reads the top's shift constraints after the partitions
 are linked flat, so that they reach every scan flop.
 
 Timing across the hierarchy on the final netlists, worst slack in ps, is
-given below. The figures are release 1.2's (run ``closure-1.2``, 1.176 ns)
-and will be replaced by those of release 2.0's release run (``closure-2.0``).
+given below, from release 2.0's release run (``closure-2.0c``, 1.000 ns).
 
 =======  ==================  ==================
 Mode     SS setup / hold     FF setup / hold
 =======  ==================  ==================
-func     +43.9 / +27.4       +331.4 / +13.2
-mbist    +43.9 / +27.4       +331.4 / +13.2
-capture  +1775.7 / +27.4     +2294.8 / +13.2
-shift    +1773.1 / +42.0     +2297.3 / +14.3
+func     +32.3 / +29.3       +205.3 / +13.1
+mbist    +32.3 / +29.3       +205.3 / +13.1
+capture  +1652.8 / +29.3     +2267.6 / +13.1
+shift    +1701.8 / +38.3     +2245.7 / +13.3
 =======  ==================  ==================
 
 SRAMs
@@ -102,15 +101,14 @@ SRAMs' paths, power and IR drop are therefore estimates.
 Layouts
 ~~~~~~~
 
-Release 2.0 keeps release 1.2's die, floorplan and pins, and its views will
-come from its release run (``closure-2.0``). Until then the layout figures in
-these notes are release 1.2's. Release 1.2's views came from the layouts of
-run ``closure-1.2``: release 1.1's layouts of both levels, rebuilt from a
-clean checkout of commit ``e743d11`` and changed by release 1.2's ECO, which
-adds the top's BIST start synchronizer and the partition's input buffer on
-``mbist_en``. The RTL is that of commit ``2ffec61`` with the ECO's patch
-(``eco/``), which release 2.0 has folded into its RTL. The sign-off's DRC deck
-ran on 306 of the top's 1,530 windows of release 1.2.
+Release 2.0 keeps release 1.2's die, floorplan and pins. Its views come from
+the layouts of its release run ``closure-2.0c`` at commit ``fce445b``, both
+levels built from RTL in one clean ``make signoff`` (the layouts equal those
+of the earlier runs ``closure-2.0`` and ``closure-2.0b`` byte for byte).
+Release 1.2's views came from release 1.1's layouts changed by release 1.2's
+ECO (run ``closure-1.2``), which release 2.0 has folded into its RTL. The
+sign-off's DRC deck ran on 306 of the top's 1,530 windows and 51 of the
+partition's 255.
 
 Clocks
 ------
@@ -142,9 +140,10 @@ spread over the cycle. The order is not west to east. The scan clocks enter on
 the west edge and their latency grows eastward by 260 to 540 ps. In
 west-to-east order the whole spread would come out of the one gap between
 ``shift_p3`` and the next ``shift_p0`` edge and leave 260 ps. At the flops the
-narrowest gap, from ``shift_p3`` to ``shift_top``, was 430 ps at SS and 594 ps
-at FF against the 300 ps required on release 1.2's layouts (run
-``closure-1.2``). ``clk`` is held low through shift.
+narrowest gap, from ``shift_p3`` to ``shift_top``, was 471.4 ps at SS and
+617.7 ps at FF against the 300 ps
+required on release 2.0's layouts (run ``closure-2.0c``; 430 and 594 ps in
+release 1.2). ``clk`` is held low through shift.
 
 Each clock domain root has a test clock multiplexer.
 
@@ -252,7 +251,9 @@ The outline is 840.942 x 174.420 um. Positions below are pin centres in the
 routed top's DEF of release 1.2 (run ``closure-1.2``). They hold for release
 2.0 as well, because it is a drop-in for release 1.2 whose die, pins and pin
 order are release 1.2's by construction, and the sign-off's frozen check
-compares them with boundary views of release 1.2's routed layouts. Releases
+compares them with boundary views of release 1.2's routed layouts; in
+release 2.0's release run (``closure-2.0c``) it passed at both levels, and
+the hand-off's pin order files equal release 1.2's byte for byte. Releases
 1.0 and 1.1 have the same pins. Stream inputs lie on the north edge and stream
 outputs on the south edge, on M5. ``clk`` and ``rst_n`` enter on the north
 edge over the centre, also on M5. The register port and the test pins lie on
@@ -369,26 +370,26 @@ Up to release 1.2 the check put each copy's power on one node at its centre.
 Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%
 inside a partition (from its M6 pins) and 1.9% in the top (from the bumps).
-The IR check on the final layouts, at TT and 0.7 V, read as below. The
-figures are release 1.2's (run ``closure-1.2``, 850 MHz and one node for
-each partition copy) and will be replaced by those of release 2.0's release
-run (``closure-2.0``).
+The IR check on the final layouts, at TT and 0.7 V, read as below in
+release 2.0's release run (``closure-2.0c``, 1 GHz, each partition copy's
+current at its supply pins).
 
 =========  ========  ==========  ======  ======
 Level      Workload  Power (mW)  Drop    Limit
 =========  ========  ==========  ======  ======
-partition  func      42.90       0.200%  0.5%
-partition  shift     21.98       0.317%  0.5%
-top        func      207.84      1.700%  1.9%
-top        shift     114.95      1.114%  1.9%
+partition  func      51.34       0.190%  0.5%
+partition  shift     22.53       0.326%  0.5%
+top        func      248.45      1.053%  1.9%
+top        shift     121.78      1.317%  1.9%
 =========  ========  ==========  ======  ======
 
 The top's power includes the four partitions. The functional workload is
 64-byte packets at one per five cycles on every port, 30% held and 10%
 duplicated, with the switching activity of the gate-level workload run. The
 shift workload is continuous shift, all flops toggling in each cycle of their
-250 MHz clock. The sign-off's IR check read 1.488% at the top with
-206.5 mW and 0.198% in the partition with 43.0 mW (run ``closure-1.2``). On
+250 MHz clock. The sign-off's IR check read 1.772% at the top with
+245.8 mW and 0.190% in the partition with 51.3 mW (run ``closure-2.0c``;
+1.488% and 0.198% in release 1.2 at 850 MHz). On
 release 1.2's layout the top's functional map with the partitions' pin
 currents reads 0.893% at 850 MHz and 1.045% at 1 GHz, against 1.700% and
 1.925% with one node for each copy (run ``ir-partition-pins``).
@@ -407,8 +408,8 @@ capture  ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
 mbist    ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` free
 =======  ==============================================
 
-Each partition has 16 chains and the top 8, 72 chains with 53,962 flops in all
-in release 1.2 (run ``closure-1.2``), and the chain lengths in a group are
+Each partition has 16 chains and the top 8, 72 chains with 53,960 flops in all
+in release 2.0 (run ``closure-2.0c``), and the chain lengths in a group are
 within 5%. ``scan_in`` and ``scan_out`` bits 16p to 16p+15 belong to port p
 and bits 64 to 71 to the top. A chain may invert, and the netlist shift test
 traces each chain's length and inversion from the netlist.
@@ -458,8 +459,8 @@ Pin             Dir    Function
 3. Keep ``mbist_en`` high. A controller makes ten passes over 256 words, so
    ``mbist_done`` rises 2,560 to 2,576 cycles of ``clk`` after ``mbist_en``
    (the netlist test's window). It rose after 2,567 cycles, 2.567 us at
-   1 GHz, on release 1.2's final netlists at each of eight phases of
-   ``mbist_en`` (run ``closure-1.2``).
+   1 GHz, on release 2.0's final netlists at each of eight phases of
+   ``mbist_en`` (run ``closure-2.0c``).
 4. Read ``mbist_fail`` while ``mbist_done`` is high. Both are registered in
    the top's core domain, two stages behind the controllers.
 5. Lower ``rst_n``, then ``mbist_en``, and hold ``rst_n`` low for at least 16
