@@ -9,50 +9,47 @@ SS).
 Release 2.0
 -----------
 
-Release 2.0 is commit ``36863b0``, the 1 GHz speed grade: the core clock at
-1.000 ns at SS (5% OCV, 35 ps setup uncertainty, hold also at FF), as a
-drop-in for release 1.2. Function, cycle figures, die, pins and pin order,
-bumps, routing layers, modes, chains, the shift and register-port clocks,
-the port budgets in picoseconds, the SLVT and hold-buffer shares and the IR
-drop limits stay as they are. Release 2.0 is commit ``fce445b``: SIGNOFF PASS
-at both levels in one clean run (``closure-2.0b``); the top's release
-sign-off is open (below).
+Release 2.0 is commit ``fce445b``, signed off: the 1 GHz speed grade, with
+the core clock at 1.000 ns at SS (5% OCV, 35 ps setup uncertainty, hold also
+at FF), as a drop-in for release 1.2. Function, cycle figures, die, pins and
+pin order, bumps, routing layers, modes, chains, the shift and register-port
+clocks, the port budgets in picoseconds, the SLVT and hold-buffer shares and
+the IR drop limits stay as they are.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 
 To rebuild release 2.0, run ``make signoff SIGNOFF_FLAGS=--record`` from a
-clean checkout with an empty build folder. The release run ``closure-2.0``
-ran ``make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 THREADS=4`` on
-commit ``36863b0`` from 19:43 UTC. Its partition signed off (SIGNOFF PASS,
-29 passed), and ``signoff run --release`` on the partition's layout followed.
-Its top failed one check, ``crossings``: with no setup check from the scan
-inputs in func and mbist, the check took them as asynchronous and found 64
-unlisted crossings into the partitions' ``scan_in`` pins. The run was
-stopped there (21:10). Commit ``fce445b`` lists those crossings and changes
-nothing else; on the run's layouts with its configuration the top passes
-``crossings``, ``slack``, ``electrical``, ``power``, ``ir``, ``clocks``,
-``constrained``, ``exceptions`` and ``sdc`` (run ``closure-2.0-top``). The
-release run ``closure-2.0b`` then ran the same make command on ``fce445b``
-from a clean clone with an empty build folder (SIGNOFF_CORES=10, from 21:10
-UTC). Its layouts equal ``closure-2.0``'s byte for byte (DEF and GDS of both
-levels). It gave SIGNOFF PASS at ``kapiti_port`` (29 passed) and at
-``kapiti_rde`` (30 passed, 23:03 UTC), with ``--record``
-(``runs/signoff.csv``); its own checks were still running at the time of
-writing, and every own check had passed on ``closure-2.0``'s identical
-layouts. ``signoff run --release`` gave SIGNOFF PASS at ``kapiti_port``
-(30 passed, on ``closure-2.0``'s partition layout, the same bytes with the
-same configuration). The top's ``signoff run --release`` on
-``closure-2.0b``'s layouts had passed every check it had finished (lock,
-size, structure, equiv, design, frozen, crossings, placement, coverage,
-bench, grid, rtl, power, lvs, parasitics, electrical, corners, slack,
-macros, IR, gatesim and routing) and was in its DRC when this was written;
-its verdict is open. Trials ``a3`` and ``a4`` and the release run placed
-and routed with ``THREADS=4``, and the release run's partition layout
-(``final.def``) equals trial ``a4``'s byte for byte. The run record "Closure
-of the 1 GHz grade" gives the trials, the path classes before and after, and
-the figures against release 1.2; "Timing baseline of the 1 GHz grade" the
-classes before any change.
+clean checkout of ``fce445b`` with an empty build folder.
+
+The release run ``closure-2.0c`` ran ``make -j2 signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 THREADS=4`` on ``fce445b`` from a
+clean clone with an empty build folder (23:34 to 02:17 UTC). It gave
+SIGNOFF PASS at ``kapiti_port`` (29 passed) and at ``kapiti_rde``
+(30 passed), renewed ``runs/signoff.csv`` (the same figures as
+``closure-2.0b``'s record), wrote the hand-off (33 files,
+Liberty views and SDCs at the new clock), and every own check passed. On
+that run's netlists: shift through all 72 chains (53,960 flops), the
+four-state reset of both levels, BIST of all 40 SRAMs at each of eight
+phases of ``mbist_en`` (2,567 cycles), and ``make sim-mbist-faults-all`` (40
+of 40). ``signoff run --release`` on that run's layouts (run
+``release-2.0``) gave SIGNOFF PASS at ``kapiti_port`` (30 passed) and at
+``kapiti_rde`` (31 passed), every figure equal to the release run's but
+the RTL simulation's wall time.
+
+Before it, the release run ``closure-2.0`` (commit ``36863b0``) signed the
+partition off and failed the top on one check, ``crossings``: with no setup
+check from the scan inputs in func and mbist, the check took them as
+asynchronous and found 64 unlisted crossings into the partitions'
+``scan_in`` pins. Commit ``fce445b`` lists those crossings and changes
+nothing else. The run ``closure-2.0b`` on ``fce445b`` gave SIGNOFF PASS at
+both levels, but its own checks and the top's release sign-off were cut off
+by the end of a working session, so ``closure-2.0c`` repeated the whole
+run. The layouts of all three runs are the same bytes (DEF and GDS of both
+levels): with the thread count pinned (``THREADS=4``) the layout steps
+repeat exactly. The run record "Closure of the 1 GHz grade" gives the
+trials, the path classes before and after, and the figures against release
+1.2; "Timing baseline of the 1 GHz grade" the classes before any change.
 
 Changes against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,8 +95,9 @@ Changes against release 1.2
 Figures
 ~~~~~~~
 
-Release 2.0 against release 1.2 (runs ``closure-1.2`` and ``closure-2.0``;
-the top's sign-off figures from run ``closure-2.0-top``):
+Release 2.0 against release 1.2 (runs ``closure-1.2`` and ``closure-2.0c``;
+the run record "Closure of the 1 GHz grade" has every figure side by side,
+as ``scripts/release_figures.py`` writes them):
 
 =============================================  ==================  ==================
 Figure                                         1.2 (850 MHz)       2.0 (1 GHz)

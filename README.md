@@ -12,25 +12,23 @@ SRAMs.
 
 <img src="doc/images/kapiti_rde_routed.png" width="560" alt="The routed top level: four partitions, the centre region with the flow-table SRAMs, the south corridor and the north band">
 
-The picture is the routed top of release 2.0 (run `closure-2.0`), drawn by
-`make doc/images/kapiti_rde_routed.png`.
+The picture is the routed top of release 2.0 (commit `fce445b`, run
+`closure-2.0c`), drawn by `make doc/images/kapiti_rde_routed.png`.
 
 The head is release 2.0, the 1 GHz speed grade, a drop-in for release 1.2
 with the same die, pins and pin order and a core clock of 1.000 ns at SS.
-Release 2.0 is commit `fce445b`. One `make signoff` from a clean checkout
-with an empty build folder (run `closure-2.0b`) gave SIGNOFF PASS at
-`kapiti_port` and `kapiti_rde`, and `signoff run --release` gave SIGNOFF PASS
-at `kapiti_port`. The top's `signoff run --release` had not finished when
-this was written, so release 2.0 is not yet released; the release notes'
-"Release 2.0" says what is open. The last released version is 1.2 at commit
-`e743d11`.
+Release 2.0 is commit `fce445b`, signed off. One `make signoff` from a clean
+checkout with an empty build folder (run `closure-2.0c`) gave SIGNOFF PASS at
+`kapiti_port` and `kapiti_rde`, and every own check passed; `signoff run
+--release` on that run's layouts gave SIGNOFF PASS at both levels (run
+`release-2.0`). The release notes' "Release 2.0" gives what changed against
+release 1.2 and why, and the figures of both side by side.
 
 ## Targets
 
-Figures are release 2.0's (commit `fce445b`, run `closure-2.0b`, whose
-layouts equal those of run `closure-2.0` at `36863b0` byte for byte; the own
-checks were taken on `closure-2.0`'s) unless a row says otherwise. Release 1.2's figures stand beside them in the run record
-"Closure of the 1 GHz grade" and in the release notes.
+Figures are release 2.0's (commit `fce445b`, run `closure-2.0c`) unless a
+row says otherwise. The run record "Closure of the 1 GHz grade" and the
+release notes give release 1.2's figures beside them.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -103,7 +101,7 @@ that `scripts/boundary_view.py` wrote from release 1.2's routed layout.
 
 | Release | Commit | Core clock | State | How to build |
 |---|---|---|---|---|
-| 2.0 | `fce445b` | 1 GHz (1.000 ns at SS) | SIGNOFF PASS at both levels (run `closure-2.0b`); the top's release sign-off open | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `fce445b` with an empty build folder |
+| 2.0 | `fce445b` | 1 GHz (1.000 ns at SS) | signed off (runs `closure-2.0c`, `release-2.0`) | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `fce445b` with an empty build folder |
 | 1.2 | `e743d11` | 850 MHz | signed off (runs `closure-1.2`, `release-1.2`) | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `e743d11` with an empty build folder |
 | 1.1 | `732c6fc` | 850 MHz | signed off (runs `closure-1.1`, `release-1.1`) | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `732c6fc` with an empty build folder |
 | 1.0 | `7398841` | 850 MHz | signed off (runs `closure-clean`, `release-1.0`) | `make signoff` from a clean checkout of `7398841` |
