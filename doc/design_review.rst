@@ -107,3 +107,42 @@ functional power be scaled with the clock to 4.71 mW (3.40 mW over the
 Liberty's own figure), and that the latency rule be the cycle figures
 themselves, since the outer ports' decision arrives three cycles before the
 egress start.
+
+Review of the ECO-ready base
+----------------------------
+
+The plan of release 2.1 (spare cells at both levels, a metal-programmable
+REVISION register and a metal-only ECO stage) was reviewed against the
+requirements and release 2.0's figures and scripts before the work began. The
+plan and the work were changed to take in each finding.
+
+=====  ==========================================  ========  ===============================================  ==========================================
+Case   Failing case                                Severity  Fix                                              Covered by
+=====  ==========================================  ========  ===============================================  ==========================================
+E1     Spare flops of the scan swap's type have    high      Spare flops are plain DFFHQNx1, inserted after   the floorplan and scan check with its
+       no reset pin and are stitched into the                placement and before the clock tree; the         bad input; the netlist shift through
+       chains, or, inserted after stitching,                 full-scan rule names ``spare_*`` as its one      every chain; the spare check and its
+       break the shift count, the scan-input                 exception; an ECO register takes its reset       bad inputs
+       proof and the full-scan rule                          through a spare gate
+E2     A patch rule that lets only spare and tie   high      Existing cells keep master, place and output     the ECO stage's patch rule and its bad
+       pins move rejects every functional change,            nets, and only their input pins may move;        patch; the trial ECO at both levels
+       since the changed logic must reach an                 spare and tie pins connect freely
+       existing flop's D pin
+E3     The router moves neighbouring wires and     medium    The stage holds every other net's wiring and     the trial ECO's sign-off: rerouted nets
+       clock trunks, which the frozen check's                routes only the changed nets; the frozen         against the patch's nets, slack in every
+       base layers do not see                                check's rerouted nets equal the patch's nets     mode
+E4     A core-clock spare flop in the register     medium    Spare flops hang on the tree of the registers    the spare check by clock; the sign-off's
+       port's strip is an unlisted crossing if an            around them, ``reg_clk``'s in the strip; spare   ``crossings`` check
+       ECO uses it on the ``reg_clk`` side                   flops and the reach are reported by clock
+E5     REVISION at 0x0004 behind a decode of       medium    REVISION is decoded on the whole address and     the bench's register checks (0x0004,
+       ``access_addr[15:2] == 0`` with a read arm            the other global registers keep their decode     and 0x0005 to 0x0007 read 0 and leave
+       added makes 0x0005 to 0x0007 alias                                                                     SEED and CONTROL unchanged when
+       CONTROL, SEED and STATUS                                                                               written); the mutants on the decode
+=====  ==========================================  ========  ===============================================  ==========================================
+
+The review also found sound the spare count (about 87 groups a partition and
+37 at the top), the placed utilization with spares, the unchanged outlines,
+the synthesized cell counts against the ceilings, the spare flops' clock
+power against the top's IR headroom, the threshold and hold-buffer shares,
+the shift edges, the chain balance with spares off the chains, and that the
+reference model reads no global register.

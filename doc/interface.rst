@@ -281,7 +281,7 @@ Address map
 =================  ====================================================
 Address            Target
 =================  ====================================================
-``0x0000-0x0003``  global registers
+``0x0000-0x0004``  global registers
 ``0x1000-0x1FFF``  port registers: bits 11:10 the port, bits 7:0 the register
 ``0x8000-0x87FF``  profile table: bits 10:1 the flow, bit 0 the half
 ``0xC000-0xC7FF``  draw-state table: bits 10:1 the flow, bit 0 the half
@@ -298,7 +298,13 @@ Addr    Name         Type  Reset         Function
 0x0001  CONTROL      RW    0             bit 0 CLEAR: writing 1 starts a table clear, reads 1 while it runs
 0x0002  SEED         RW    0x00000001    global seed of the table clear
 0x0003  STATUS       RO    0             bit 0 clear running, bits 7:4 one per port, set once it has its credits
+0x0004  REVISION     RO    0x00000201    bits 15:8 major and bits 7:0 minor number of the release
 ======  ===========  ====  ============  =====================================================
+
+Each global register is decoded on the whole address, so ``0x0005`` to
+``0x0007`` read 0 and ignore writes like any other unmapped address.
+REVISION reads 0x00000201 in release 2.1, and a later revision made in the
+metal layers alone increments its minor number.
 
 Port registers (``0x1000 + 0x400 * p + register``)
 

@@ -528,3 +528,56 @@ inside a group and no chain ending on a synchronizer's first stage. The
 block hands over GDS, LEF, Liberty, netlists, SPEF and an SDC for each mode,
 the pin order for both neighbours, and IR maps for both workloads.
 The Kapiti-RDE integration notes describe each of these and its limits.
+
+ECO readiness
+-------------
+
+From release 2.1 each level is a base for changes made in the metal layers
+alone, with every cell of the base left where it is. The grade, function,
+die and pins stay those of release 2.0.
+
+A spare group holds one each of NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1
+and BUFx8, two INVx2 and two plain DFFHQNx1 flops (D, clock and output, not
+the scan swap's type), with a TIEHI and a TIELO cell, all RVT. Its cells are
+named ``spare_<n>_<cell>``. The groups take about 2% of each level's cell
+area and are spread over the standard-cell area in proportion to its logic,
+so that every register has a group within 25 um on its own clock.
+
+=========================  ==============================================
+Setting                    Value
+=========================  ==============================================
+mix                        the group above, 12 cells, 1.56 um2
+share                      2% of the level's cell area after placement
+reach                      25 um from every register to a group
+=========================  ==============================================
+
+The groups are inserted by a stage of their own after placement and scan
+stitching and before the clock tree, so the stitcher never sees them. Gate
+inputs and flop D pins are tied low, gate outputs stay unconnected, and gates
+and ties are kept from optimization. The flops are left free, so the tree
+builder takes each as a sink of the tree around it: the core tree, or the
+``reg_clk`` tree in the top's register-port strip. Spare flops stay off the
+chains, the full-scan rule names ``spare_*`` as its one exception, and the
+spare flops are reported by clock beside the chains. A register that an ECO
+builds from a spare flop takes its synchronous reset through a spare gate
+and is not scanned.
+
+REVISION (global register 0x0004) gives the release as major and minor
+numbers in bits 15:8 and 7:0. Each of its sixteen bits comes from a tie cell
+instantiated in the RTL, which synthesis keeps, so the constant is never
+folded into the read logic. The spare stage places the opposite tie beside
+each, next to the register port's read path, so a metal-only change can set
+any value by moving the read pin from one tie to the other.
+
+A metal-only ECO starts from a released routed database and reads a committed
+patch. Existing cells keep their master, place and output nets, and only
+their input pins may move to other nets. Spare and tie pins connect freely.
+Because the router also moves neighbouring wires and clock trunks when it
+routes a database, the ECO stage holds the wiring of every other net and
+routes only the changed nets, then fills and streams out. Its sign-off keeps
+the base layers, pins, pin order and outline against the released database,
+and the frozen check's rerouted nets must equal the patch's nets. Every
+metal-only release increments the minor number of REVISION.
+
+Utilization at the floorplan is counted as before. The placed figure
+includes the spares and is reported with and without them.
