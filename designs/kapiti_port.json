@@ -44,11 +44,14 @@
       "rtl/top/top_regport.sv",
       "rtl/top/top_request_queue.sv",
       "rtl/top/top_response.sv",
+      "rtl/top/top_revision.sv",
       "rtl/top/top_table_clear.sv",
       "models/fakeram_256x64.sv",
       "models/AO22x2_ASAP7_75t_R.sv",
       "models/ICGx2_ASAP7_75t_R.sv",
       "models/INVx2_ASAP7_75t_R.sv",
+      "models/TIEHIx1_ASAP7_75t_R.sv",
+      "models/TIELOx1_ASAP7_75t_R.sv",
       "tb/kapiti_model.sv",
       "tb/kapiti_tb.sv"
     ],

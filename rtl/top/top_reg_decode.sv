@@ -44,6 +44,8 @@ module top_reg_decode (
   decode_state_t decode_state;
 
   logic        target_global;
+  logic        target_revision;
+  logic [15:0] revision;
   logic        target_port;
   logic        target_table;
   logic        high_half;
@@ -57,6 +59,7 @@ module top_reg_decode (
 
   // address map
   assign target_global = access_addr[15:2] == '0;
+  assign target_revision = access_addr == 16'h0004;
   assign target_port = access_addr[15:12] == 4'h1;
   assign target_table = access_addr[15] && (access_addr[13:11] == 3'b000);
   assign table_select = access_addr[14];
@@ -77,6 +80,10 @@ module top_reg_decode (
       default: global_rdata = {24'd0, port_ready, 3'd0, clearing};
     endcase
   end
+
+  top_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     returned_word = '0;
@@ -152,6 +159,8 @@ module top_reg_decode (
     if (decode_state == DECODE_IDLE && access_start) begin
       if (target_global) begin
         access_rdata <= global_rdata;
+      end else if (target_revision) begin
+        access_rdata <= {16'd0, revision};
       end else if (!target_port) begin
         access_rdata <= '0;
       end
