@@ -43,7 +43,7 @@ backend-port: $(release_port)/final.gds $(release_port)/kapiti_port.lef \
 backend-rde: $(release_rde)/final.gds
 
 # stages of both levels
-$(LAYOUT_BUILD)/%/cts.odb: $(LAYOUT_BUILD)/%/place.odb flow/cts.tcl $(call backend_scripts,%)
+$(LAYOUT_BUILD)/%/cts.odb: $(LAYOUT_BUILD)/%/spares.odb flow/cts.tcl $(call backend_scripts,%)
 	$(call backend_run,flow/cts.tcl,$*,cts)
 
 $(LAYOUT_BUILD)/%/route.odb: $(LAYOUT_BUILD)/%/cts.odb flow/route.tcl $(call backend_scripts,%)

@@ -3,6 +3,16 @@ set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source [file join [file dirname [info script]] $level.tcl]
+
+# spare group, the same at both levels
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R  nor2 NOR2x1_ASAP7_75t_R
+  inv0 INVx2_ASAP7_75t_R     inv1 INVx2_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R  oai22 OAI22x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R    buf BUFx8_ASAP7_75t_R
+  dff0 DFFHQNx1_ASAP7_75t_R  dff1 DFFHQNx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R  tielo TIELOx1_ASAP7_75t_R
+}
 source [file join [file dirname [info script]] setup_repair.tcl]
 
 # kit views

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts hold_paths.tcl]
 
-read_db $results/place.odb
+read_db $results/spares.odb
 read_constraints
 source $platform/setRC.tcl
 # The platform prices clock wires at 51 ohm/um, and the trunks run on M5 at 19.

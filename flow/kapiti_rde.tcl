@@ -113,3 +113,10 @@ set sync_patterns {*u_*sync.* *u_*sync/*}
 
 # clock gates instantiated in the RTL, whose test enables stay as written
 set rtl_clock_gates {*u_clock_gate.u_icg}
+
+# spare cells
+# Groups take 2% of the placed cell area. Every register must have a group on
+# its clock within 25 um; the stage aims at 20, since legalization and the
+# tree's sizing still move cells.
+set spare_share 0.02
+set spare_aim 20.0

@@ -16,13 +16,13 @@ define layout_run
 endef
 
 .PHONY: layout layout-port layout-rde layout-pictures check-floorplan check-floorplan-mirrored
-.SECONDARY: $(foreach level,$(layout_port) $(layout_rde),$(foreach stage,floorplan pdn scan_swap place,$(level)/$(stage).odb))
+.SECONDARY: $(foreach level,$(layout_port) $(layout_rde),$(foreach stage,floorplan pdn scan_swap place spares,$(level)/$(stage).odb))
 
 layout: layout-port layout-rde
 
-layout-port: $(layout_port)/place.odb $(layout_port)/place.png
+layout-port: $(layout_port)/spares.odb $(layout_port)/place.png
 
-layout-rde: $(layout_rde)/place.odb $(layout_rde)/place.png
+layout-rde: $(layout_rde)/spares.odb $(layout_rde)/place.png
 
 layout-pictures: $(layout_port)/place.png $(layout_rde)/place.png
 
@@ -46,6 +46,10 @@ $(LAYOUT_BUILD)/%/place.odb: $(LAYOUT_BUILD)/%/scan_swap.odb flow/place.tcl flow
   $(CONSTRAINTS)/%/func.sdc $(CONSTRAINTS)/%/functional.sdc $(CONSTRAINTS)/%/common.sdc
 	$(call layout_run,flow/place.tcl,$*,$(LAYOUT_BUILD)/$*/place.log)
 
+# Spare groups go in after placement and stitching, ahead of the clock tree.
+$(LAYOUT_BUILD)/%/spares.odb: $(LAYOUT_BUILD)/%/place.odb flow/spares.tcl flow/common.tcl flow/%.tcl
+	$(call layout_run,flow/spares.tcl,$*,$(LAYOUT_BUILD)/$*/spares.log)
+
 $(LAYOUT_BUILD)/%/place.png: $(LAYOUT_BUILD)/%/place.odb flow/picture.tcl
 	LEVEL=$* RESULTS=$(LAYOUT_BUILD)/$* LAYOUT_BUILD=$(LAYOUT_BUILD) DEF=$(LAYOUT_BUILD)/$*/place.def PICTURE=$@ \
 	  $(VIEWER) flow/picture.tcl > $(LAYOUT_BUILD)/$*/picture.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$*/picture.log; exit 1; }
@@ -54,9 +58,9 @@ $(LAYOUT_BUILD)/%/place.png: $(LAYOUT_BUILD)/%/place.odb flow/picture.tcl
 # the same views that the sign-off reads.
 
 # floorplan and scan targets
-check-floorplan: $(layout_port)/place.odb $(layout_rde)/place.odb
-	LEVEL=kapiti_port DESIGN=$(layout_port)/place.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_floorplan.tcl
-	LEVEL=kapiti_rde DESIGN=$(layout_rde)/place.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_floorplan.tcl
+check-floorplan: $(layout_port)/spares.odb $(layout_rde)/spares.odb
+	LEVEL=kapiti_port DESIGN=$(layout_port)/spares.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_floorplan.tcl
+	LEVEL=kapiti_rde DESIGN=$(layout_rde)/spares.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_floorplan.tcl
 
 # The check must fail on a partition whose first mirrored SRAM is turned back
 # to R0, and for that reason alone.

@@ -10,6 +10,20 @@ set block [ord::get_db_block]
 # and none of the kit's weakest cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# REVISION ties
+# Design repair merges equal tie cells, which folded eleven REVISION bits
+# onto one tie's net in a trial. Each bit keeps its own tie and net.
+foreach inst [$block getInsts] {
+  if {[string match *u_revision.bit_*_tie [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 
