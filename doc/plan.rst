@@ -348,17 +348,29 @@ moves them all. The stream port budgets, the register port's 5 ns each way
 and the test clocks are fixed in picoseconds by the specification and do not
 follow the period. The 1.176 ns column gives release 1.2's figures, which its
 constraints set in picoseconds. The rules give the same figures there, except
-the decision and configuration split (696 and 445 ps) and the partition's
-test pins (694 ps), which release 1.2 had rounded to the values shown. The
-SRAM derate does not follow the period and was raised for the grade.
+the decision and configuration split, which release 1.2 set at 61% of the
+period less the uncertainty for every port, and the partition's test pins
+(694 ps), which release 1.2 had rounded to the value shown. The minimum
+delays and the SRAM derate do not follow the period.
 
 ==============================  =======================  =========  =========  ====================================
 Budget                          Rule                     1.176 ns   1.000 ns   Where
 ==============================  =======================  =========  =========  ====================================
-decision and configuration      61% of the period less   700 ps     589 ps     partition input and output delay on
-ports, top's side               the 35 ps uncertainty                          ``dec_*`` and ``cfg_*``
-decision and configuration      the rest                 441 ps     376 ps     partition registers to and from pins
-ports, partition's side
+decision ports, top's side      53% in and 66% out of    700 ps     511 and    partition input and output delay on
+                                the period less the 35              637 ps     ``dec_*``
+                                ps uncertainty
+configuration ports, top's      48% in and 69% out of    700 ps     463 and    partition input and output delay on
+side                            the period less the 35              666 ps     ``cfg_*``
+                                ps uncertainty
+decision and configuration      the rest                 441 ps     454, 328,  partition registers to and from pins
+ports, partition's side                                             502 and    (decision in, out, configuration in,
+                                                                    299 ps     out)
+decision and configuration      half the top's earliest  0 ps       25, 20 ps  partition input delay ``-min`` on
+minimum input delay             arrival at FF                                  ``dec_*`` and ``cfg_*``
+decision and configuration      about half way between   0 ps       -35, -25   partition output delay ``-min`` on
+minimum output delay            the top's hold need and             ps         ``dec_*`` and ``cfg_*``
+                                the partition's FF
+                                clock-to-pin delay
 top's test pins                 a quarter period         294 ps     250 ps     ``scan_in``, ``scan_out``,
                                                                                ``mbist_done``, ``mbist_fail``
 partition's test pins           a quarter period and     700 ps     650 ps     partition ``scan_*``, ``mbist_done``,
@@ -375,10 +387,21 @@ own simulation benches          the core period          1.176 ns   1.000 ns   `
                                                                                ``CORE_PERIOD`` of the own benches
 ==============================  =======================  =========  =========  ====================================
 
-The decision and configuration split keeps release 1.2's share of the top's
-side (700 of 1,141 ps). The top's side is the wire from an inner partition's
-pins to the center region, up to about 300 um, with a corridor register half
-way for the outer partitions. The SRAM's functional power follows the clock:
+The decision and configuration split was derived from closure-2.0c's
+measured arrivals at SS and FF on both sides, with the sign-off's extracted
+parasitics. For each direction of each interface the worst arrival at the
+partition copies' pins from the top's registers (or the top's worst required
+time for the partition's outputs) and the worst path between the pins and the
+partition's registers were added, and the spare time left of the period less
+the setup uncertainty was split about evenly between the two sides. Every
+figure counts from the clock at the partition's reference register, as the
+constraints do. The top's side is the wire from an inner partition's pins to
+the center region, up to about 300 um, with a corridor register half way for
+the outer partitions. Its outputs travel further than its inputs, because the
+partition's requests and read data are captured in the outer partitions'
+corridor registers and the top's queues. The measurements, the expected
+margins and how to repeat them on a new layout are in the run record
+(runs, "Decision and configuration split from measured arrivals"). The SRAM's functional power follows the clock:
 the specification's 4 mW at 850 MHz is 4.71 mW at 1 GHz, 3.40 mW above the
 Liberty's own 1.31 mW at the workload.
 

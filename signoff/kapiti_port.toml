@@ -32,13 +32,20 @@ name = ["out_tdata*", "out_tkeep*", "out_tlast", "out_tuser*", "out_tvalid", "in
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.530]
 
-# the top's side of the decision and configuration ports (constraints: 61% of
-# the period less uncertainty) and of the test pins (a quarter period and 400 ps)
+# the top's side of the decision and configuration ports (constraints: a share
+# of the period less uncertainty each way, from measured arrivals) and of the
+# test pins (a quarter period and 400 ps)
 [[timing.port]]
-name = ["dec_*", "cfg_*"]
+name = ["dec_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.589]
-output_ns = [0.0, 0.589]
+input_ns = [0.025, 0.511]
+output_ns = [-0.035, 0.637]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "mbist"]
+input_ns = [0.020, 0.463]
+output_ns = [-0.025, 0.666]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "mbist_done", "mbist_fail"]

@@ -25,23 +25,33 @@ set_input_delay {*}$core_edge -min 0 $egress_inputs
 set_output_delay {*}$core_edge -max 530 $egress_outputs
 set_output_delay {*}$core_edge -min 0 $egress_outputs
 
-# Decision and configuration ports are registered on both sides. Of the period less the setup
-# uncertainty, the top's side gets 61% for its wire to the center region, up to about 300 um
-# from an inner partition (the outer ones have a corridor register half way), and the partition
-# keeps the rest between its registers and the pins: 589 and 376 ps at 1.000 ns.
-set boundary_top [expr {round(0.61 * ($core_period - $core_setup_uncertainty))}]
+# Decision and configuration ports are registered on both sides. Each direction splits the period
+# less the setup uncertainty between the top and the partition so that both keep about the same
+# spare time, after the worst arrivals measured at SS on release 2.0's layouts. The top's share
+# at 1.000 ns: 511 ps into and 637 ps out of the decision interface, 463 and 666 ps on the
+# configuration bus.
+set boundary_span [expr {$core_period - $core_setup_uncertainty}]
+set decision_input_budget [expr {round(0.53 * $boundary_span)}]
+set decision_output_budget [expr {round(0.66 * $boundary_span)}]
+set config_input_budget [expr {round(0.48 * $boundary_span)}]
+set config_output_budget [expr {round(0.69 * $boundary_span)}]
+
+# The minimum delays do not follow the period. Inputs get credit for half of the top's earliest
+# arrival measured at FF, rounded down. Outputs must hold 43 and 33 ps past the edge, the hold
+# uncertainty included, about half way between the 19 and 7 ps that the top's shortest paths from
+# them need and the 73 and 66 ps that the partition gave.
 
 # decision interface
-set_input_delay {*}$core_edge -max $boundary_top $decision_inputs
-set_input_delay {*}$core_edge -min 0 $decision_inputs
-set_output_delay {*}$core_edge -max $boundary_top $decision_outputs
-set_output_delay {*}$core_edge -min 0 $decision_outputs
+set_input_delay {*}$core_edge -max $decision_input_budget $decision_inputs
+set_input_delay {*}$core_edge -min 25 $decision_inputs
+set_output_delay {*}$core_edge -max $decision_output_budget $decision_outputs
+set_output_delay {*}$core_edge -min -35 $decision_outputs
 
 # configuration bus
-set_input_delay {*}$core_edge -max $boundary_top $config_inputs
-set_input_delay {*}$core_edge -min 0 $config_inputs
-set_output_delay {*}$core_edge -max $boundary_top $config_outputs
-set_output_delay {*}$core_edge -min 0 $config_outputs
+set_input_delay {*}$core_edge -max $config_input_budget $config_inputs
+set_input_delay {*}$core_edge -min 20 $config_inputs
+set_output_delay {*}$core_edge -max $config_output_budget $config_outputs
+set_output_delay {*}$core_edge -min -25 $config_outputs
 
 # The block gives its test pins a quarter of the period and the top's route from the west edge
 # takes up to about 400 ps more: 650 ps at 1.000 ns.
