@@ -135,65 +135,55 @@ proc nearest_register {x y {clock ""}} {
   return [list $best $best_distance]
 }
 
-# Each site moves to its nearest register and takes that register's clock.
-# Sites left where the logic has no register (the top's band of input
-# buffers) stretched the top's tree by five levels and 100 ps in a trial.
-# Registers left farther than the aim from a group on their clock then get a
-# group of their own, at the register, until none is left.
-set groups {}
-foreach site $sites {
-  lassign $site x y
-  set name [lindex [nearest_register $x $y] 0]
-  lappend groups [dict get $register_clock $name]
-}
-while {1} {
-  set worst ""
-  set worst_distance 0.0
-  dict for {name item} $register_clock {
-    lassign $item rx ry net
-    set nearest 1e30
-    foreach group $groups {
-      lassign $group gx gy gnet
-      if {$gnet eq $net} {
-        set nearest [expr {min($nearest, hypot($gx - $rx, $gy - $ry))}]
+# Registers farther than the aim from a group on their clock get a group of
+# their own, at the worst of them, until none is left. Returns the groups added.
+proc cover_registers {groups} {
+  set added {}
+  while {1} {
+    set worst ""
+    set worst_distance 0.0
+    dict for {name item} $::register_clock {
+      lassign $item rx ry net
+      set nearest 1e30
+      foreach group [concat $groups $added] {
+        lassign $group gx gy gnet
+        if {$gnet eq $net} {
+          set nearest [expr {min($nearest, hypot($gx - $rx, $gy - $ry))}]
+        }
+      }
+      if {$nearest > $::spare_aim && $nearest > $worst_distance} {
+        set worst $name
+        set worst_distance $nearest
       }
     }
-    if {$nearest > $spare_aim && $nearest > $worst_distance} {
-      set worst $name
-      set worst_distance $nearest
+    if {$worst eq ""} {
+      return $added
     }
+    lappend added [dict get $::register_clock $worst]
+    puts [format "group added at %s (%.1f um from the nearest)" $worst $worst_distance]
   }
-  if {$worst eq ""} {
-    break
-  }
-  lassign [dict get $register_clock $worst] rx ry net
-  lappend groups [list $rx $ry $net]
-  puts [format "group added at %s (%.1f um from the nearest)" $worst $worst_distance]
 }
 
-# groups
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set n 0
-foreach group $groups {
-  lassign $group gx gy clock_net
+
+proc create_group {n gx gy clock_net} {
+  set block [ord::get_db_block]
   set low [odb::dbNet_create $block "spare_${n}_lo"]
   set x $gx
   set y $gy
-  set row_width 6.0
-  foreach {name master_name} $spare_mix {
-    set master [$db findMaster $master_name]
+  foreach {name master_name} $::spare_mix {
+    set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master "spare_${n}_$name"]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     set x [expr {$x + [um [$master getWidth]]}]
-    if {$x > $gx + $row_width} {
+    if {$x > $gx + 6.0} {
       set x $gx
-      set y [expr {$y + $row_height}]
+      set y [expr {$y + $::row_height}]
     }
     foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
       if {[$iterm isInputSignal]} {
-        if {$pin eq "CLK"} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
           $iterm connect $clock_net
         } else {
           $iterm connect $low
@@ -208,32 +198,77 @@ foreach group $groups {
     }
   }
   $low setDoNotTouch 1
+}
+
+# Each site moves to its nearest register and takes that register's clock.
+# Sites left where the logic has no register (the top's band of input
+# buffers) stretched the top's tree by five levels and 100 ps in a trial.
+set groups {}
+foreach site $sites {
+  lassign $site x y
+  set name [lindex [nearest_register $x $y] 0]
+  lappend groups [dict get $register_clock $name]
+}
+lappend groups {*}[cover_registers $groups]
+set n 0
+foreach group $groups {
+  create_group $n {*}$group
   incr n
 }
-puts "spare groups: $n"
 
 # REVISION ties
-# Each bit's tie gets the opposite tie beside it, unconnected.
+# Each bit's tie moves next to the gate it drives, in the register port's
+# read path, and gets the opposite tie beside it, unconnected.
 set ties 0
 foreach inst [$block getInsts] {
   if {![regexp {^(.*u_revision\.bit_\d+)_tie$} [$inst getName] -> stem]} {
     continue
   }
   set master_name [[$inst getMaster] getName]
-  set opposite [expr {[string match TIEHI* $master_name] ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
+  set high [string match TIEHI* $master_name]
+  set net [[$inst findITerm [expr {$high ? "H" : "L"}]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      break
+    }
+  }
+  set opposite [expr {$high ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
   set alt [odb::dbInst_create $block [$db findMaster $opposite] "${stem}_alt"]
   lassign [$inst getLocation] x y
   $alt setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
   $alt setPlacementStatus PLACED
   $inst setDoNotTouch 1
   $alt setDoNotTouch 1
-  [[$inst findITerm [expr {[string match TIEHI* $master_name] ? "H" : "L"}]] getNet] setDoNotTouch 1
+  $net setDoNotTouch 1
   incr ties
 }
 puts "revision tie pairs: $ties"
 global_connect
-
 detailed_placement
+
+# Legalization pushes groups out of the crowded strips, by up to 49 um in the
+# top's corridor in a trial. The reach is measured again from each group's
+# tie-low as placed, and groups are added until every register is covered.
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set placed {}
+  for {set k 0} {$k < $n} {incr k} {
+    lassign [[$block findInst "spare_${k}_tielo"] getLocation] x y
+    lappend placed [list [um $x] [um $y] [[[$block findInst "spare_${k}_dff0"] findITerm CLK] getNet]]
+  }
+  set added [cover_registers $placed]
+  puts "legalized pass $pass: [llength $added] groups added"
+  if {[llength $added] == 0} {
+    break
+  }
+  foreach group $added {
+    create_group $n {*}$group
+    incr n
+  }
+  global_connect
+  detailed_placement
+}
+puts "spare groups: $n"
 check_placement -verbose
 
 # reports
