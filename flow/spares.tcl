@@ -166,9 +166,24 @@ proc cover_registers {groups} {
 
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
+# A group sited in a placement region joins the region's group, since the
+# legalizer keeps every other cell out of it: groups for the top's corridor
+# registers had been pushed 48 um out to the region's ends.
+proc site_group {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[dbu $x] >= [$box xMin] && [dbu $x] <= [$box xMax] && [dbu $y] >= [$box yMin] && [dbu $y] <= [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return ""
+}
+
 proc create_group {n gx gy clock_net} {
   set block [ord::get_db_block]
   set low [odb::dbNet_create $block "spare_${n}_lo"]
+  set region_group [site_group $gx $gy]
   set x $gx
   set y $gy
   foreach {name master_name} $::spare_mix {
@@ -195,6 +210,9 @@ proc create_group {n gx gy clock_net} {
     }
     if {![$master isSequential]} {
       $inst setDoNotTouch 1
+    }
+    if {$region_group ne ""} {
+      $region_group addInst $inst
     }
   }
   $low setDoNotTouch 1
