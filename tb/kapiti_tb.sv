@@ -31,6 +31,8 @@ module kapiti_tb;
   localparam bit [15:0] ADDR_CONTROL = 16'h0001;
   localparam bit [15:0] ADDR_SEED = 16'h0002;
   localparam bit [15:0] ADDR_STATUS = 16'h0003;
+  localparam bit [15:0] ADDR_REVISION = 16'h0004;
+  localparam bit [31:0] REVISION = 32'h00000201;
   localparam bit [7:0] HOLD_CAP = 8'h00;
   localparam bit [7:0] AGE_LIMIT = 8'h01;
   localparam bit [7:0] HELD_PAGES = 8'h02;
@@ -1617,13 +1619,14 @@ module kapiti_tb;
     bit [63:0] state_end;
     bit [63:0] word;
     bit [31:0] value;
+    bit [31:0] write_patterns [3] = '{32'h1, 32'hFFFFFFFF, 32'hA5A5A5A5};
     int low1;
     int high1;
     int low2;
     int high2;
     int n_watch;
     longint clear_start;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
 
     // a table write in the first reg_clk cycle after the core reset survives the clear
     power_up();
@@ -1642,8 +1645,8 @@ module kapiti_tb;
     reg_write_word(ADDR_SEED, 32'hDEADBEEF);
     reg_expect(ADDR_SEED, 32'hDEADBEEF, "SEED");
     reg_write_word(ADDR_SEED, 32'h1);
-    reg_write_word(16'h0004, 32'hFFFFFFFF);
-    reg_expect(16'h0004, 32'h0, "unmapped global address");
+    reg_expect(ADDR_REVISION, REVISION, "REVISION");
+    reg_expect(ADDR_STATUS, 32'h000000F0, "STATUS");
     reg_expect(16'h2000, 32'h0, "unmapped address");
     reg_expect(16'h8800, 32'h0, "address above the profile table");
     reg_expect(port_addr(3, 8'h05), 32'h0, "unmapped port register");
@@ -1833,6 +1836,32 @@ module kapiti_tb;
                      high1, loose_done[0].size()));
     tables.state[flow_b] = state_end;
     mode[0] = EXACT;
+
+    // global decode on the whole address
+    // These accesses come last. Each draws a hold time from the random stream,
+    // and earlier they would change the traffic of the sections above.
+    // SEED holds a value that none of the written patterns has, so an aliased write shows.
+    reg_write_word(ADDR_SEED, 32'h13579BDF);
+    for (int a = 5; a < 16; a++)
+      reg_expect(16'(a), 32'h0, "unmapped global address");
+    for (int a = 4; a < 8; a++)
+      foreach (write_patterns[i]) begin
+        string what = $sformatf("after %h was written to %h", write_patterns[i], 16'(a));
+        reg_write_word(16'(a), write_patterns[i]);
+        reg_expect(ADDR_CONTROL, 32'h0, {"CONTROL ", what});
+        reg_expect(ADDR_STATUS, 32'h000000F0, {"STATUS ", what});
+        reg_expect(ADDR_SEED, 32'h13579BDF, {"SEED ", what});
+        if (a == 4)
+          reg_expect(ADDR_REVISION, REVISION, {"REVISION ", what});
+        else
+          reg_expect(16'(a), 32'h0, {"unmapped global address ", what});
+      end
+    reg_expect(ADDR_REVISION, REVISION, "REVISION after the writes");
+    for (int a = 5; a < 16; a++)
+      reg_expect(16'(a), 32'h0, "unmapped global address after the writes");
+    reg_expect(ADDR_ID, 32'h4B524445, "ID after the writes");
+    reg_write_word(ADDR_SEED, tables.seed);
+    reg_expect(ADDR_SEED, tables.seed, "SEED written back");
   endtask
 
   task automatic scan_shift(int cycles);
