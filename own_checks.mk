@@ -26,10 +26,11 @@ EDGE_LIMIT_PS := 300
 .PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func \
   own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
   check-ir-bumps-fails check-ir-pins-fails check-pin-order check-handoff check-pin-order-fails check-handoff-fails \
-  check-scan-inputs check-scan-inputs-fails
+  check-scan-inputs check-scan-inputs-fails check-spares check-spares-fails check-revision-ties check-revision-ties-fails \
+  check-floorplan-fails-on-unnamed-plain-flop
 
 own-checks: check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-pin-order check-handoff \
-  check-scan-inputs
+  check-scan-inputs check-spares check-revision-ties
 
 # cell mix of each level
 check-slvt:
@@ -119,8 +120,10 @@ own_pin_order = north=$(1)/pin_order_north.txt south=$(1)/pin_order_south.txt
 check-pin-order:
 	python3 scripts/check_pin_order.py --floorplan $(own_rde)/floorplan.def $(call own_pin_order,$(HANDOFF)/kapiti_rde)
 
+own_handoff_check = python3 scripts/check_handoff.py --list doc/handoff_contents.txt --revision kapiti_rde/kapiti_rde_spares.txt
+
 check-handoff:
-	python3 scripts/check_handoff.py --list doc/handoff_contents.txt $(HANDOFF)
+	$(own_handoff_check) $(HANDOFF)
 
 # first cells behind the inputs that change with no fixed relation to their
 # clock, for runs/async-inputs.rst
@@ -139,7 +142,8 @@ async-inputs:
 own_bad := $(OWN_CHECKS_OUT)/bad
 
 own-checks-fail: check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
-  check-ir-bumps-fails check-ir-pins-fails check-pin-order-fails check-handoff-fails check-scan-inputs-fails
+  check-ir-bumps-fails check-ir-pins-fails check-pin-order-fails check-handoff-fails check-scan-inputs-fails \
+  check-spares-fails check-revision-ties-fails check-floorplan-fails-on-unnamed-plain-flop
 
 # every RVT cell of the partition turned SLVT
 check-slvt-fails:
@@ -237,16 +241,21 @@ check-pin-order-fails:
 	grep '^FAIL pin-order north: spare_in extra' $(own_bad)/pins/edited.log
 	grep '^FAIL pin-order south: .* missing, the floorplan has it' $(own_bad)/pins/edited.log
 
-# the built hand-off, linked, with the top's TT parasitics taken out and a stray file put in
+# the built hand-off, linked, with the top's TT parasitics taken out, a stray
+# file put in and the partition's spare list cut to its header
+# The spare list is a hard link, so it is removed before the cut copy is written.
 check-handoff-fails:
 	@rm -rf $(own_bad)/handoff; mkdir -p $(own_bad)
 	cp -rl $(HANDOFF) $(own_bad)/handoff
 	rm $(own_bad)/handoff/kapiti_rde/kapiti_rde_TT.spef
 	echo stray > $(own_bad)/handoff/kapiti_rde/notes.txt
-	! python3 scripts/check_handoff.py --list doc/handoff_contents.txt $(own_bad)/handoff > $(own_bad)/handoff.log 2>&1
+	rm $(own_bad)/handoff/kapiti_port/kapiti_port_spares.txt
+	head -2 $(HANDOFF)/kapiti_port/kapiti_port_spares.txt > $(own_bad)/handoff/kapiti_port/kapiti_port_spares.txt
+	! $(own_handoff_check) $(own_bad)/handoff > $(own_bad)/handoff.log 2>&1
 	cat $(own_bad)/handoff.log
 	grep '^FAIL handoff: kapiti_rde/kapiti_rde_TT.spef missing' $(own_bad)/handoff.log
 	grep '^FAIL handoff: kapiti_rde/notes.txt extra' $(own_bad)/handoff.log
+	grep '^FAIL handoff: kapiti_port/kapiti_port_spares.txt lists no spare cells' $(own_bad)/handoff.log
 
 # proof behind the false setup paths from the top's scan inputs in func and
 # mbist: they reach only SI pins, and every SE hangs on scan_en
@@ -264,6 +273,131 @@ check-scan-inputs-fails:
 	! LEVEL=kapiti_rde DESIGN=$(own_bad)/scan-inputs/final.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_scan_inputs.tcl \
 	  > $(own_bad)/scan-inputs/check.log 2>&1
 	grep '^FAIL scan-inputs: scan_in\[0\] reaches .*/D ' $(own_bad)/scan-inputs/check.log
+
+# spare groups of both levels and the top's REVISION ties, on the routed
+# layouts unless SPARES_STAGE names another stage (spares)
+SPARES_STAGE ?= final
+REVISION_VALUE ?= 0x0201
+
+# $(1) level, $(2) database, $(3) log
+own_spares_run = LEVEL=$(1) DESIGN=$(2) LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_spares.tcl > $(3) 2>&1
+own_revision_run = LEVEL=kapiti_rde DESIGN=$(1) REVISION_VALUE=$(REVISION_VALUE) LAYOUT_BUILD=$(LAYOUT_BUILD) \
+  $(PNR) scripts/check_revision_ties.tcl > $(2) 2>&1
+
+check-spares:
+	@mkdir -p $(OWN_CHECKS_OUT)
+	@status=0; \
+	for level in kapiti_port kapiti_rde; do \
+	  $(call own_spares_run,$$level,$(LAYOUT_BUILD)/$$level/$(SPARES_STAGE).odb,$(OWN_CHECKS_OUT)/spares.$$level.log) || status=1; \
+	  grep -E '^(PASS|FAIL|spare-flops) ' $(OWN_CHECKS_OUT)/spares.$$level.log \
+	    || { echo "FAIL spares $$level: no verdict, see $(OWN_CHECKS_OUT)/spares.$$level.log"; status=1; }; \
+	done; \
+	exit $$status
+
+check-revision-ties:
+	@mkdir -p $(OWN_CHECKS_OUT)
+	@status=0; \
+	$(call own_revision_run,$(own_rde)/$(SPARES_STAGE).odb,$(OWN_CHECKS_OUT)/revision-ties.log) || status=1; \
+	grep -E '^(PASS|FAIL|revision-ties) ' $(OWN_CHECKS_OUT)/revision-ties.log \
+	  || { echo "FAIL revision-ties: no verdict, see $(OWN_CHECKS_OUT)/revision-ties.log"; status=1; }; \
+	exit $$status
+
+# Three copies of the routed partition, each with one fault: a spare gate's
+# output driving a new inverter, a spare flop 100 um away from its group, and
+# a spare gate's input taken off its tie. Each must fail on its own check alone.
+own_spare_bad := $(own_bad)/spares
+own_spare_find = 'foreach inst [$$block getInsts] {' \
+  '  if {[string match $(1) [$$inst getName]]} { set spare $$inst; break }' '}'
+
+check-spares-fails:
+	@rm -rf $(own_spare_bad); mkdir -p $(own_spare_bad)
+	printf '%s\n' 'read_db $(own_port)/final.odb' 'set block [ord::get_db_block]' $(call own_spare_find,spare_*_nand2) \
+	  'set net [odb::dbNet_create $$block eco_net]' \
+	  'set load [odb::dbInst_create $$block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] eco_load]' \
+	  '$$spare setDoNotTouch 0' '[$$spare findITerm Y] connect $$net' '$$spare setDoNotTouch 1' \
+	  '[$$load findITerm A] connect $$net' \
+	  '$$load setLocation {*}[$$spare getLocation]' '$$load setPlacementStatus PLACED' \
+	  'puts "[$$spare getName]/Y drives eco_net into eco_load/A"' 'write_db $(own_spare_bad)/output.odb' \
+	  > $(own_spare_bad)/output.tcl
+	$(PNR) $(own_spare_bad)/output.tcl > $(own_spare_bad)/output.edit.log 2>&1
+	grep '/Y drives eco_net' $(own_spare_bad)/output.edit.log
+	! $(call own_spares_run,kapiti_port,$(own_spare_bad)/output.odb,$(own_spare_bad)/output.log)
+	grep '^FAIL spare-outputs kapiti_port: spare_[0-9]*_nand2/Y drives eco_net$$' $(own_spare_bad)/output.log
+	grep '^FAIL spares kapiti_port: spare-outputs$$' $(own_spare_bad)/output.log
+	printf '%s\n' 'read_db $(own_port)/final.odb' 'set block [ord::get_db_block]' 'set core [$$block getCoreArea]' \
+	  'set step [expr {100 * [$$block getDbUnitsPerMicron]}]' 'foreach inst [$$block getInsts] {' \
+	  '  if {![string match spare_*_dff0 [$$inst getName]]} { continue }' \
+	  '  lassign [$$inst getLocation] x y' \
+	  '  set dx [expr {$$x - [$$core xMin] > [$$core xMax] - $$x ? [$$core xMin] - $$x : [$$core xMax] - $$x}]' \
+	  '  set dy [expr {$$y - [$$core yMin] > [$$core yMax] - $$y ? [$$core yMin] - $$y : [$$core yMax] - $$y}]' \
+	  '  if {hypot($$dx, $$dy) >= $$step} { set spare $$inst; break }' '}' \
+	  'set scale [expr {$$step / hypot($$dx, $$dy)}]' \
+	  '$$spare setLocation [expr {round($$x + $$dx * $$scale)}] [expr {round($$y + $$dy * $$scale)}]' \
+	  'puts "[$$spare getName] moved from $$x $$y to [$$spare getLocation]"' 'write_db $(own_spare_bad)/moved.odb' \
+	  > $(own_spare_bad)/moved.tcl
+	$(PNR) $(own_spare_bad)/moved.tcl > $(own_spare_bad)/moved.edit.log 2>&1
+	grep '_dff0 moved from' $(own_spare_bad)/moved.edit.log
+	! $(call own_spares_run,kapiti_port,$(own_spare_bad)/moved.odb,$(own_spare_bad)/moved.log)
+	grep '^FAIL spare-span kapiti_port: spare_[0-9]*_dff0 stands [0-9.]* um from spare_[0-9]*_tielo$$' $(own_spare_bad)/moved.log
+	grep '^FAIL spares kapiti_port: spare-span$$' $(own_spare_bad)/moved.log
+	printf '%s\n' 'read_db $(own_port)/final.odb' 'set block [ord::get_db_block]' $(call own_spare_find,spare_*_aoi22) \
+	  'set net [[$$spare findITerm A1] getNet]' '$$spare setDoNotTouch 0' '$$net setDoNotTouch 0' \
+	  '[$$spare findITerm A1] disconnect' '$$spare setDoNotTouch 1' '$$net setDoNotTouch 1' \
+	  'puts "[$$spare getName]/A1 taken off its tie"' \
+	  'write_db $(own_spare_bad)/loose.odb' > $(own_spare_bad)/loose.tcl
+	$(PNR) $(own_spare_bad)/loose.tcl > $(own_spare_bad)/loose.edit.log 2>&1
+	grep '/A1 taken off its tie' $(own_spare_bad)/loose.edit.log
+	! $(call own_spares_run,kapiti_port,$(own_spare_bad)/loose.odb,$(own_spare_bad)/loose.log)
+	grep '^FAIL spare-ties kapiti_port: spare_[0-9]*_aoi22/A1 is on no net, not spare_[0-9]*_lo$$' $(own_spare_bad)/loose.log
+	grep '^FAIL spares kapiti_port: spare-ties$$' $(own_spare_bad)/loose.log
+
+# Two copies of the routed top: REVISION bit 0's tie turned to the opposite
+# cell on the same net, and bit 0's opposite tie removed.
+own_revision_bad := $(own_bad)/revision
+own_revision_find = 'foreach inst [$$block getInsts] {' \
+  '  if {[string match *u_revision?bit_0_$(1) [$$inst getName]]} { set tie $$inst; break }' '}'
+
+check-revision-ties-fails:
+	@rm -rf $(own_revision_bad); mkdir -p $(own_revision_bad)
+	printf '%s\n' 'read_db $(own_rde)/final.odb' 'set block [ord::get_db_block]' $(call own_revision_find,tie) \
+	  'set name [$$tie getName]' 'set net [[$$tie getFirstOutput] getNet]' 'set location [$$tie getLocation]' \
+	  'set master [string map {TIEHI TIELO TIELO TIEHI} [[$$tie getMaster] getName]]' \
+	  '$$tie setDoNotTouch 0' '$$net setDoNotTouch 0' 'odb::dbInst_destroy $$tie' \
+	  'set tie [odb::dbInst_create $$block [[ord::get_db] findMaster $$master] $$name]' \
+	  '[$$tie getFirstOutput] connect $$net' '$$tie setLocation {*}$$location' '$$tie setPlacementStatus PLACED' \
+	  '$$tie setDoNotTouch 1' '$$net setDoNotTouch 1' 'puts "$$name is now $$master on [$$net getName]"' \
+	  'write_db $(own_revision_bad)/swapped.odb' > $(own_revision_bad)/swapped.tcl
+	$(PNR) $(own_revision_bad)/swapped.tcl > $(own_revision_bad)/swapped.edit.log 2>&1
+	grep 'bit_0_tie is now TIE' $(own_revision_bad)/swapped.edit.log
+	! $(call own_revision_run,$(own_revision_bad)/swapped.odb,$(own_revision_bad)/swapped.log)
+	grep '^FAIL revision-tie kapiti_rde: bit 0 ([01]) is tied by TIE' $(own_revision_bad)/swapped.log
+	grep '^FAIL revision-ties kapiti_rde: revision-tie$$' $(own_revision_bad)/swapped.log
+	printf '%s\n' 'read_db $(own_rde)/final.odb' 'set block [ord::get_db_block]' $(call own_revision_find,alt) \
+	  'puts "[$$tie getName] removed"' '$$tie setDoNotTouch 0' 'odb::dbInst_destroy $$tie' \
+	  'write_db $(own_revision_bad)/no-alt.odb' > $(own_revision_bad)/no-alt.tcl
+	$(PNR) $(own_revision_bad)/no-alt.tcl > $(own_revision_bad)/no-alt.edit.log 2>&1
+	grep 'bit_0_alt removed' $(own_revision_bad)/no-alt.edit.log
+	! $(call own_revision_run,$(own_revision_bad)/no-alt.odb,$(own_revision_bad)/no-alt.log)
+	grep '^FAIL revision-alt kapiti_rde: bit 0 has 0 instances \*u_revision.bit_0_alt$$' $(own_revision_bad)/no-alt.log
+	grep '^FAIL revision-ties kapiti_rde: revision-alt$$' $(own_revision_bad)/no-alt.log
+
+# The full-scan rule of the floorplan check must fail on the partition's
+# spare database with one spare flop renamed out of the spare_* pattern, and
+# for that reason alone.
+own_plain_bad := $(own_bad)/plain-flop
+
+check-floorplan-fails-on-unnamed-plain-flop:
+	@rm -rf $(own_plain_bad); mkdir -p $(own_plain_bad)
+	printf '%s\n' 'read_db $(own_port)/spares.odb' 'set block [ord::get_db_block]' $(call own_spare_find,spare_*_dff0) \
+	  'puts "[$$spare getName] renamed plain_flop"' '$$spare rename plain_flop' \
+	  'write_db $(own_plain_bad)/spares.odb' > $(own_plain_bad)/rename.tcl
+	$(PNR) $(own_plain_bad)/rename.tcl > $(own_plain_bad)/rename.log 2>&1
+	grep 'renamed plain_flop' $(own_plain_bad)/rename.log
+	! LEVEL=kapiti_port DESIGN=$(own_plain_bad)/spares.odb LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/check_floorplan.tcl \
+	  > $(own_plain_bad)/check.log 2>&1
+	grep -E '^(pass|FAIL|spare flops)' $(own_plain_bad)/check.log
+	grep '^FAIL scan-chains .*1 flops without scan: plain_flop' $(own_plain_bad)/check.log
+	test `grep -c '^FAIL' $(own_plain_bad)/check.log` -eq 1
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(own_checks_default_goal)

@@ -96,19 +96,33 @@ $(release_rde)/kapiti_rde_%.sdc: $(release_rde)/final.odb $(release_port)/kapiti
 $(release_rde)/pin_order_north.txt $(release_rde)/pin_order_south.txt &: $(release_rde)/final.def scripts/pin_order.py
 	$(PYTHON_EXE) scripts/pin_order.py $< --north $(release_rde)/pin_order_north.txt --south $(release_rde)/pin_order_south.txt
 
+# spare cells of each level from its routed database, with the top's REVISION ties
+$(release_port)/kapiti_port_spares.txt: $(release_port)/final.odb scripts/spare_list.tcl flow/common.tcl
+	LEVEL=kapiti_port DESIGN=$< OUT=$@.part LAYOUT_BUILD=$(LAYOUT_BUILD) $(PNR) scripts/spare_list.tcl \
+	  > $(release_port)/spare_list.log 2>&1 || { tail -20 $(release_port)/spare_list.log; exit 1; }
+	mv $@.part $@
+
+$(release_rde)/kapiti_rde_spares.txt: $(release_rde)/final.odb $(release_port)/kapiti_port.lef $(release_port)/kapiti_port_SS.lib \
+  scripts/spare_list.tcl flow/common.tcl
+	LEVEL=kapiti_rde DESIGN=$< OUT=$@.part LAYOUT_BUILD=$(LAYOUT_BUILD) $(release_views) $(PNR) scripts/spare_list.tcl \
+	  > $(release_rde)/spare_list.log 2>&1 || { tail -20 $(release_rde)/spare_list.log; exit 1; }
+	mv $@.part $@
+
 handoff_views = $(call level_dir,$(1))/$(1).lef \
   $(foreach corner,$(handoff_corners),$(call level_dir,$(1))/$(1)_$(corner).lib $(call level_dir,$(1))/$(1)_$(corner).spef) \
   $(foreach mode,$(handoff_modes),$(call level_dir,$(1))/$(1)_$(mode).sdc)
+handoff_spares = $(call level_dir,$(1))/$(1)_spares.txt
 
 # One folder a level. Other rules write the IR maps into the same folders, so
 # the folder is not cleared first, and check-handoff reports any stale file.
 .PHONY: handoff
 handoff: backend $(filter-out %.spef,$(foreach level,$(handoff_levels),$(call handoff_views,$(level)))) \
+  $(foreach level,$(handoff_levels),$(call handoff_spares,$(level))) \
   $(release_rde)/pin_order_north.txt $(release_rde)/pin_order_south.txt
 	$(foreach level,$(handoff_levels),mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(call level_dir,$(level))/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(call level_dir,$(level))/final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(call handoff_views,$(level)) $(HANDOFF)/$(level)/ &&) true
+	  cp $(call handoff_views,$(level)) $(call handoff_spares,$(level)) $(HANDOFF)/$(level)/ &&) true
 	cp $(release_rde)/pin_order_north.txt $(release_rde)/pin_order_south.txt $(HANDOFF)/kapiti_rde/
 	@echo "hand-off in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 

@@ -264,16 +264,23 @@ proc scan_loads {net} {
 }
 
 # Full scan: every flop but those of the synchronizers is a scan flop.
+# The spare flops (spare_*) are the one exception. They are counted apart.
 set scan_flops 0
 set unscanned {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
   } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && ![is_sync $inst]} {
-    lappend unscanned [$inst getName]
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops [$inst getName]
+    } else {
+      lappend unscanned [$inst getName]
+    }
   }
 }
+puts "spare flops off the chains: [llength $spare_flops] [lrange [lsort -dictionary $spare_flops] 0 3]"
 set on_chain 0
 set problems {}
 if {[llength $unscanned] > 0} {
