@@ -63,8 +63,12 @@ set eco_setup_margin 65
 # repair on extraction also sees shift mode. Repairing shift and capture
 # from the tree on padded the configuration inputs for functional hold in
 # a way the functional session did not, and cost the functional setup
-# slack 50 ps (runs/hold-buffers.rst).
-set eco_repair_modes {func shift}
+# slack 50 ps (runs/hold-buffers.rst). Since the decision and configuration
+# inputs' minimum delay in func is the top's measured earliest arrival, the
+# tester's budget of 0 in capture asks for more hold there: release 2.1's
+# first release run missed hold in capture at FF by 5.6 ps on five
+# configuration paths, so the routed repair sees capture mode too.
+set eco_repair_modes {func shift capture}
 set test_ports {test_mode scan_en mbist_en}
 
 # routing and rows
