@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/metal_eco.mk
 -include sim.mk
 -include own_checks.mk
 -include flow/handoff_ir.mk
