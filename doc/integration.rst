@@ -39,6 +39,9 @@ Pin order    ``kapiti_rde/pin_order_north.txt``,               the neighbours' p
              ``kapiti_rde/pin_order_south.txt``                south edges
 IR maps      ``<level>/ir_func_map.csv``,                      static drop of both rails in the functional and
              ``<level>/ir_shift_map.csv``, ``ir_figures.txt``  shift workloads
+Spare cells  ``<level>_spares.txt``                            changes in the metal layers: each spare cell's
+                                                               instance, cell, place, clock and tied pins, and
+                                                               at the top the REVISION tie pairs
 ===========  ================================================  =================================================
 
 Each IR map gives the worst drop of each rail in bins of the level's area,
@@ -474,17 +477,17 @@ engine directly, so that they stop as it rises. The state that those gates
 leave behind is cleared by the reset of step 5, which must therefore come
 before ``mbist_en`` falls.
 
-The five synchronizers lie across the die. On release 1.2's layouts (run
-``closure-1.2``) a rising edge of ``mbist_en`` reaches ``u_port0``'s first
-stage at the slow corner about 0.24 ns after the pin and ``u_port3``'s about
-1.18 ns after it, the top's about 0.72 ns. That spread of 944 ps is just under
-the 1.000 ns period. From an edge with no fixed relation to ``clk`` the
-controllers can therefore start one cycle apart, as in release 1.2. Each tests
-only its own SRAMs, ``mbist_done`` is the AND of the five and ``mbist_fail``
-the OR, so the result is the same and ``mbist_done`` can rise one cycle later.
-In simulation all five start in the same cycle. Release 1.1's top sampled
-``mbist_en`` in its controller without a synchronizer (runs, "Inputs with no
-fixed clock relation, release 1.2").
+The five synchronizers lie across the die. On release 2.1's layouts (run
+``closure-2.1b``) a rising edge of ``mbist_en`` reaches ``u_port0``'s first
+stage at the slow corner about 0.32 ns after the pin and ``u_port3``'s about
+1.00 ns after it, the top's about 0.58 ns. That spread of 678 ps is under the
+1.000 ns period. From an edge with no fixed relation to ``clk`` the
+controllers can therefore start one cycle apart, as in earlier releases. Each
+tests only its own SRAMs, ``mbist_done`` is the AND of the five and
+``mbist_fail`` the OR, so the result is the same and ``mbist_done`` can rise
+one cycle later. In simulation all five start in the same cycle. Release 1.1's
+top sampled ``mbist_en`` in its controller without a synchronizer (runs,
+"Inputs with no fixed clock relation, release 1.2").
 
 Stream ports outside functional mode
 ------------------------------------
@@ -508,3 +511,32 @@ and by a reset synchronizer in each partition that is cleared as soon as
 ``mbist_en`` rises or ``rst_n`` falls, and a packet that is being transferred
 is cut off. As in functional mode, ``out<p>_tdata`` and the other output
 fields mean nothing while ``out<p>_tvalid`` is low.
+
+Spare cells and REVISION
+------------------------
+
+From release 2.1 both levels carry spare cells for changes made in the metal
+layers alone. A group holds a NAND2, a NOR2, two inverters, an AOI22, an
+OAI22, an XOR2, a BUFx8 and two plain DFFHQNx1 flops, with a TIEHI and a
+TIELO, and its cells are named ``spare_<n>_<cell>``. Gate inputs and flop D
+pins are on the group's tie-low net ``spare_<n>_lo``, and no spare output
+drives a net. The spare flops are clocked from the tree of the registers
+around them and are not scanned, so a register built from one takes its
+synchronous reset through a spare gate and stays off the chains.
+
+=========  ======  =====  =====================  ==============================  ===================
+Level      Groups  Cells  Share of cell area     Spare flops by clock            Worst reach
+=========  ======  =====  =====================  ==============================  ===================
+partition  93      1,116  1.86%                  ``clk`` 186                     19.6 um
+top        48      576    2.22%                  ``clk`` 82, ``reg_clk`` 14      17.5 um, 16.9 um
+=========  ======  =====  =====================  ==============================  ===================
+
+The reach is the distance from a register to the nearest group on its clock,
+at most 25 um. ``<level>_spares.txt`` in the hand-off lists every spare cell
+with its place, clock and tied pins.
+
+REVISION (global register 0x0004) reads 0x00000201. Each of its sixteen bits
+is driven by its own tie cell, ``u_decode.u_revision.bit_<b>_tie``, with the
+opposite tie ``bit_<b>_alt`` placed beside it and left unconnected. A
+metal-only revision moves a bit's read pin from one tie to the other and
+increments the minor number. The top's spare list ends with the sixteen pairs.

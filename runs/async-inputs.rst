@@ -240,6 +240,62 @@ its own eight SRAMs, ``mbist_done`` is the AND of the five and
 ``mbist_fail`` the OR. ``mbist_done`` can then rise one cycle later than with
 a common start. In simulation all five start in the same cycle.
 
+
+Five BIST synchronizers on release 2.1
+--------------------------------------
+
+The same arrivals were measured again by ``scripts/mbist_spread.tcl`` on the
+layouts of ``closure-2.1`` (release 2.1's first release run, commit
+``72a8c7c``) and, to prove the script, of ``closure-2.0c`` (release 2.0).
+The script runs in openroad, one session a level with the partition first.
+It reads the level's layout and SS extraction as the sign-off copied them,
+the kit's views as the sign-off reads them and the level's mbist
+constraints, and follows a rising edge from ``mbist_en`` to each
+synchronizer's first stage (``u_mbist_sync.stage``). The top's session adds
+the partition's own path from its pin to the first stage to each copy's pin
+arrival::
+
+  export LAYOUT_BUILD=<build folder> PLATFORM_DIR=<ASAP7 platform>
+  export CONSTRAINTS=constraints OUT_DIR=<scratch folder>
+  LEVEL=kapiti_port openroad -no_splash -no_init -threads 4 -exit scripts/mbist_spread.tcl
+  LEVEL=kapiti_rde openroad -no_splash -no_init -threads 4 -exit scripts/mbist_spread.tcl
+
+``closure-2.1`` was stopped before the top's sign-off, so its top was read
+from the flow's ``final.def`` and timed with the flow's extraction
+(``kapiti_rde_SS.spef``). On ``closure-2.0c`` the flow's extraction put the
+first stages 9 to 25 ps later than the sign-off's.
+
+==============  =================  ===============  ===============  ===============  ===============
+Synchronizer    Partition pin 2.1  First stage 2.1  Clock there 2.1  First stage 2.0  First stage 1.2
+==============  =================  ===============  ===============  ===============  ===============
+``u_port0``     235.8              309.9            432              276.2            237.7
+``u_port1``     488.0              562.1            433              568.6            749.5
+``u_port2``     718.8              792.9            419              814.3            881.1
+``u_port3``     925.3              999.4            422              1,116.9          1,181.7
+top             none               491.9            403              644.2            723.5
+spread                             689.5                             840.7            944
+==============  =================  ===============  ===============  ===============  ===============
+
+Inside the partition the edge takes 74.1 ps from the pin to the first stage
+in release 2.1 and 76.9 ps in release 2.0, not the 18.2 ps and about 15 ps
+more estimated above. The input buffer ``mbist_en_input`` (``BUFx2``) drives
+the whole ``mbist_en_buffered`` net, 12.2 fF at a 101 ps transition, and
+takes 61.7 ps of it. The partition's own clock latency to the first stage is
+279.8 ps (275.8 ps in release 2.0). Release 2.0's top, laid out again at
+1 GHz, reaches the partitions' pins 20 to 240 ps sooner than release 1.2's
+did, through ten slew repair buffers on the way to ``u_port3``, and release
+2.1's top, with eight, sooner again on ``u_port2`` and ``u_port3``. The
+clocks at the five first stages agree within 31 ps.
+
+The spread in release 2.1 is 689.5 ps, from ``u_port0`` to ``u_port3``, 69%
+of a core cycle. What is said above still holds: the controllers can start
+one cycle apart, never more, and the result does not change. The release run
+``closure-2.1b`` that followed at commit ``8141ed3`` laid the top out again. Its partition
+gives the same 74.1 ps and 279.8 ps on its sign-off's copy, and its top,
+read from the flow's DEF and extraction as ``closure-2.1``'s, reaches the
+first stages at 319.5, 548.6, 769.7 and 997.7 ps and the top's at 584.1 ps,
+a spread of 678.3 ps.
+
 Not checked
 -----------
 

@@ -181,3 +181,107 @@ Unchecked and open
 - No sign-off was run on the new constraints (no layout was built with
   them). ``signoff validate signoff/kapiti_port.toml`` passed on the new
   port entries.
+
+Measured on release 2.1
+-----------------------
+
+The same commands ran on the layouts of release 2.1's first release run,
+``closure-2.1`` (commit ``72a8c7c``), with release 2.1's constraints. That
+run was stopped after its partition's sign-off failed one check (below),
+before the top's sign-off had copied the top's layout and extracted it. The
+partition was therefore measured as above, on the sign-off's copy and SPEF.
+The top was measured on a database read from the flow's own ``final.def`` of
+the top (with the kit's LEF files and the partition's abstract) and with the
+flow's extraction (``kapiti_rde_SS.spef`` and ``kapiti_rde_FF.spef``) in
+place of the sign-off's. ``LAYOUT_BUILD`` pointed at a scratch folder that
+holds these under the names the script reads, with the partition's views of
+``closure-2.1``. On ``closure-2.0c``'s top a database read the same way gave
+the sign-off copy's ``mbist_en`` arrivals (``scripts/mbist_spread.tcl``) to
+the 0.1 ps with the same SPEF. The flow's extraction in place of the
+sign-off's made the worst figure of each group at SS 2.6 to 14.9 ps larger
+there, so the top's setup margins below are low by up to about 15 ps. Its FF
+figures moved by 1.7 ps at most.
+
+Margins in ps at the new budgets. "Expected" is the 2.1 column of the
+table above (release 2.1's constraints on ``closure-2.0c``'s layouts),
+"measured" is ``closure-2.1``. The columns marked 2.1b are the release
+run ``closure-2.1b`` that followed at commit ``8141ed3`` (below), measured
+the same way:
+
+================  ======  ==================  ==================  ==================  ============  ============  ============
+Budget            2.1 ps  Partition expected  Partition measured  Partition, 2.1b     Top expected  Top measured  Top, 2.1b   
+================  ======  ==================  ==================  ==================  ============  ============  ============
+decision in max   511     +126.7              +103.5              +103.5              +129.4        +123.4        +100.9
+config in max     463     +137.0              +44.1               +44.0               +144.8        +165.9        +138.2
+decision out max  637     +126.4              +108.0              +108.0              +134.0        +245.3        +176.6
+config out max    666     +116.7              +122.6              +122.6              +108.2        +113.3        +93.6
+decision in min   25      +40.5               +13.9               +13.9               +29.1         +29.4         +33.5
+config in min     20      +35.9               +14.4               +31.8               +27.5         +25.1         +29.1
+decision out min  -35     +30.3               +28.0               +28.0               +24.3         +29.7         +19.6
+config out min    -25     +32.8               +34.6               +34.6               +25.8         +35.4         +11.9
+================  ======  ==================  ==================  ==================  ============  ============  ============
+
+Worst ends measured:
+
+================  =================================================  ==============================================================
+Budget            Partition                                          Top
+================  =================================================  ==============================================================
+decision in max   ``dec_credit`` to ``u_ingress.credits[2]``         ``u_bank3.decision_port[0]`` to ``u_port1/dec_rsp_seq[7]``
+config in max     ``cfg_addr[3]`` to ``u_regs.cfg_rdata[30]``        ``u_decode.cfg_addr[0]`` to ``u_port2/cfg_addr[0]``
+decision out max  ``u_ingress.req_flow[0]`` to ``dec_req_flow[0]``   ``u_port2/dec_req_valid`` to ``u_queue2.entry_flow[36]``
+config out max    ``u_regs.cfg_rdata[7]`` to ``cfg_rdata[7]``        ``u_port2/cfg_ack`` to ``u_decode.access_rdata[10]``
+decision in min   ``dec_rsp_dup`` to ``u_decision.response_dup[2]``  ``u_credits.credit`` to ``u_port1/dec_credit``
+config in min     ``cfg_wdata[0]`` to ``u_regs.age_limit[0]``        ``u_decode.cfg_valid[1]`` to ``u_port1/cfg_valid``
+decision out min  ``u_ingress.req_flow[8]`` to ``dec_req_flow[8]``   ``u_port1/dec_req_flow[6]`` to ``u_queue1.entry_flow[36]``
+config out min    ``u_regs.cfg_rdata[1]`` to ``cfg_rdata[1]``        ``u_port0/cfg_rdata[7]`` to ``u_corridor_p0.top_cfg_rdata[7]``
+================  =================================================  ==============================================================
+
+In ``closure-2.1`` the top's side kept or gained its expected margins,
+within 6 ps where it lost. Its decision outputs gained 111 ps, since their latest capture is
+now 391.7 ps from the copy's reference clock (``u_queue2.entry_flow[36]``)
+against 503.0 ps at ``u_corridor_p3.top_dec_req_flow[9]``.
+
+The partition kept less than expected on three of the four setup budgets,
+and on the configuration inputs 44.1 ps in place of 137.0 ps. It was
+synthesized and repaired against the new budgets, and its read decode now
+needs 457.9 ps from ``cfg_addr[3]`` (release 2.0: 354.5 ps on the same
+port, 365.0 ps at worst on ``cfg_wdata[4]``). The decision inputs need
+350.5 ps against 327.3 ps, the decision outputs 220.0 ps against 201.6 ps.
+The time that the split moved to the partition went into slower logic
+from synthesis and was not kept as margin.
+
+At FF the partition's inputs keep 13.9 and 14.4 ps against the expected
+40.5 and 35.9 ps. Hold repair took the new minimum input delays as credit
+and padded only to its own margin, so with a minimum delay of 0 the
+partition now misses hold by 11.1 ps (``dec_rsp_dup``) and 5.6 ps
+(``cfg_wdata[0]`` to ``u_regs.age_limit[0]``). The top's earliest arrivals
+(54.4 and 45.1 ps) still cover the 25 and 20 ps credited in func and
+mbist. Capture mode keeps the tester's minimum delay of 0 on these inputs,
+and ``closure-2.1``'s partition sign-off failed ``slack`` there on the same
+path:
+
+.. code-block:: text
+
+   FAIL  slack        80 of 81 items passed
+         fail hold/capture/FF: -0.005595 ns (at least 0), cfg_wdata[0] to u_regs.age_limit[0]$_SDFFE_PP0P_/D; 5 of 26862 endpoints miss, by 0.01734 ns in all
+
+Commit ``8141ed3`` lets the partition's routed repair see capture mode as
+well, and its release run laid out both levels again. Its partition was
+measured on its sign-off's copy. Its worst setup figure in each group and
+its reference latencies (278.0 ps at SS, 142.4 ps at FF) are those of
+``closure-2.1`` within 0.1 ps, single configuration inputs moved by up to
+3.4 ps where the new repair added hold buffers (2,767 in the partition
+against 2,748), and these inputs now keep +11.8 ps of hold with a minimum
+delay of 0 (``cfg_addr[3]`` to ``u_regs.cfg_rdata[4]``), +31.8 ps at the
+budget. The decision inputs still miss by 11.1 ps at 0 (``dec_rsp_dup`` to
+``u_decision.response_dup[2]``), which ``closure-2.1``'s capture-mode check
+did not report. Its top was measured from the flow's DEF and extraction as
+``closure-2.1``'s, since the run's sign-off had not yet copied the top when
+this was measured. That top keeps at least 11.9 ps on every budget. Its
+least margins are the configuration outputs' hold, where
+``u_corridor_p3.top_cfg_rdata[26]`` needs ``cfg_rdata[26]`` held 21.1 ps
+past the copy's reference clock against the 33 ps that the partition
+promises, and the decision outputs' hold (19.6 ps).
+
+Not measured on release 2.1: the top with the sign-off's extraction, TT,
+and the memory test mode, which reads the same functional constraints.
