@@ -128,10 +128,10 @@ reason = "the core side's busy and done, back into the register domain"
 
 [[crossing]]
 scheme = "other"
-from = ["u_regport.held_wdata", "u_regport.held_addr", "u_regport.held_write"]
+from = ["u_regport.held_wdata", "u_regport.held_addr"]
 to = ["scan_out*"]
 modes = ["func", "mbist"]
-reason = "some of the top's scan chains end on register-port flops, which of them follows the placement; with scan_en low a scan output carries no defined value and nothing samples it"
+reason = "some of the top's scan chains end on register-port flops (held_wdata, held_addr), which of them follows the placement; with scan_en low a scan output carries no defined value and nothing samples it"
 
 [[crossing]]
 scheme = "qualified"
