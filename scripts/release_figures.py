@@ -99,6 +99,23 @@ def rows(release):
     if len(scans) != 2:
         raise FigureError(f"{release.label}: {len(scans)} distinct shift runs in the make log, not 2")
     add("shift through every chain", f"{scans[-1][1]} chains, {scans[-1][0]:,} flops", "text")
+    # spare cells, from the spare check's lines; a release before spares has none
+    if not re.search(r"^(PASS|FAIL) spare", release.log, re.M):
+        for level in ("partition", "top"):
+            add(f"{level} spare groups and cells", "none", "text")
+            add(f"{level} spare share of cell area (%)", "none", "text")
+            add(f"{level} spare reach, worst register by clock (um)", "none", "text")
+    else:
+        for level, name in (("partition", "kapiti_port"), ("top", "kapiti_rde")):
+            groups, cells = release.line(rf"^PASS spare-groups {name}: (\d+) groups, (\d+) cells", f"spare groups {name}")
+            add(f"{level} spare groups and cells", f"{groups}, {int(cells):,}", "text")
+            share = release.line(rf"^PASS spare-share {name}: ([\d.]+)% of", f"spare share {name}")
+            add(f"{level} spare share of cell area (%)", f"{float(share):.2f}", "text")
+            reach = release.line(rf"^PASS spare-reach {name}: (.*), bound", f"spare reach {name}")
+            worst = re.findall(r"(\w+) \d+ registers, worst ([\d.]+) um", reach)
+            if not worst:
+                raise FigureError(f"{release.label}: spare reach of {name} unread: {reach}")
+            add(f"{level} spare reach, worst register by clock (um)", ", ".join(f"{clock} {um}" for clock, um in worst), "text")
     for name in ("segment_cycles", "decision_cycles", "latency_cycles", "mbist_cycles", "collide_lost_cycles"):
         add(f"bench {name.replace('_', ' ')}", release.figure("top", f"bench_{name}"), "count")
     return figures
