@@ -104,10 +104,13 @@ SRAMs' paths, power and IR drop are therefore estimates.
 Layouts
 ~~~~~~~
 
-Release 2.0 keeps release 1.2's die, floorplan and pins. Its views come from
-the layouts of its release run ``closure-2.0c`` at commit ``fce445b``, both
-levels built from RTL in one clean ``make signoff`` (the layouts equal those
-of the earlier runs ``closure-2.0`` and ``closure-2.0b`` byte for byte).
+Release 2.1 keeps release 1.2's die, floorplan and pins. Its candidate's
+views come from the layouts of the release run ``closure-2.1b`` at commit
+``8141ed3``, both levels built from RTL in one clean run whose sign-off did
+not complete (the release notes, "Release 2.1"). Release 2.0's views came
+from its release run ``closure-2.0c`` at commit ``fce445b`` (the layouts
+equal those of the earlier runs ``closure-2.0`` and ``closure-2.0b`` byte for
+byte).
 Release 1.2's views came from release 1.1's layouts changed by release 1.2's
 ECO (run ``closure-1.2``), which release 2.0 has folded into its RTL. The
 sign-off's DRC deck ran on 306 of the top's 1,530 windows and 51 of the
@@ -528,11 +531,11 @@ synchronous reset through a spare gate and stays off the chains.
 Level      Groups  Cells  Share of cell area     Spare flops by clock            Worst reach
 =========  ======  =====  =====================  ==============================  ===================
 partition  93      1,116  1.86%                  ``clk`` 186                     19.6 um
-top        48      576    2.22%                  ``clk`` 82, ``reg_clk`` 14      17.5 um, 16.9 um
+top        47      564    2.21%                  ``clk`` 80, ``reg_clk`` 14      19.5 um, 18.4 um
 =========  ======  =====  =====================  ==============================  ===================
 
-The reach is the distance from a register to the nearest group on its clock,
-at most 25 um. ``<level>_spares.txt`` in the hand-off lists every spare cell
+The figures are those of ``closure-2.1b``'s layouts. The reach is the
+distance from a register to the nearest group on its clock, at most 25 um. ``<level>_spares.txt`` in the hand-off lists every spare cell
 with its place, clock and tied pins.
 
 REVISION (global register 0x0004) reads 0x00000201. Each of its sixteen bits

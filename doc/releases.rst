@@ -4,7 +4,87 @@ Kapiti-RDE release notes
 Every release of Kapiti-RDE is signed off at one commit and rebuilds from a
 clean checkout of that commit. Releases 1.0 to 1.2 run the core clock at
 850 MHz (1,176 ps at SS). Release 2.0 is the 1 GHz speed grade (1,000 ps at
-SS).
+SS), and release 2.1 its ECO-ready base.
+
+Release 2.1
+-----------
+
+Release 2.1 is the ECO-ready base of the 1 GHz grade: release 2.0's
+function, grade, die, pins and pin order, with spare cells at both levels, a
+REVISION register whose bits are set in the metal layers, and a metal-only
+ECO stage tried on its layouts. It is not signed off yet.
+
+State
+~~~~~
+
+The candidate is commit ``71d32e6``, whose design and flow are those of
+``8141ed3``; the two later commits change only the top's list of
+crossings and the records. No single ``make signoff`` from a clean checkout
+has passed at both levels yet:
+
+- ``closure-2.1`` (commit ``72a8c7c``) built both levels and the hand-off.
+  The partition's sign-off failed ``slack`` on hold in capture mode at FF
+  (-5.6 ps on five configuration inputs), because the new minimum input
+  delays in func left capture, whose tester budget is 0, without the hold
+  cells it needs. The run was stopped. Commit ``8141ed3`` lets the
+  partition's routed repair see capture mode.
+- ``closure-2.1b`` (commit ``8141ed3``, a clean clone with an empty build
+  folder, ``make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10
+  THREADS=4``) built both levels and the hand-off (35 files). The
+  partition's sign-off passed 28 checks and failed one, ``rtl``, which could
+  not run: reading the RTL had not finished after 15 minutes, while the
+  machine ran several other sign-offs beside it (a load of about 30 on 15
+  cores). The make stopped there, so the top's sign-off, the netlist
+  simulations and the own checks were run by hand on that run's build.
+- ``release-2.1-port``: ``signoff run --release`` of the partition on
+  ``closure-2.1b``'s layouts. It had passed 21 checks (slack, rtl, equiv, crossings, power and ir among them) and was still running when this was written.
+- ``closure-2.1b-top``: the top's sign-off on ``closure-2.1b``'s layouts.
+  Slack passed 81 of 81 items (setup +16.1 ps in func at SS, hold
+  +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,
+  coverage and mutants (93.3% of 30, 95% of 20) passed among 26 checks.
+  ``crossings`` failed: two chains now end on ``u_regport.held_addr``,
+  which the list of crossings did not name; commit ``71d32e6`` names it,
+  and crossings then passed 17 of 17 on the same layouts. ``power``, ``ir``
+  and ``levels`` could not run, because the partition's report was being
+  written by the make at the time; run again, power and ir passed
+  (246.3 mW, 1.775%), and levels failed, since the partition's report says
+  FAIL. ``record`` failed against release 2.0's recorded figures (setup
+  0.0161 against 0.0513 ns), as it does without ``--record``.
+- On ``closure-2.1b``'s netlists: shift through all 72 chains (53,960
+  flops), the four-state reset of both levels and BIST of all 40 SRAMs at
+  eight phases of ``mbist_en`` (2,567 cycles) passed. The own checks passed as far as they had run when this was written (SLVT, hold buffers, flat timing in every mode and corner, shift edges, the IR maps but the top's functional one, spares and REVISION ties).
+
+Open: one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+the candidate with an empty build folder, on a machine that runs nothing
+else, then ``signoff run --release`` at both levels, ``make
+sim-mbist-faults-all`` and ``make handoff``.
+
+Changes against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- REVISION, global register 0x0004, reads 0x00000201 (major 2, minor 1) and
+  ignores writes. It is decoded on the whole address, so 0x0005 to 0x0007
+  still read 0 and ignore writes. Each bit comes from its own kit tie cell
+  in the RTL (``rtl/top/top_revision.sv``), kept through synthesis and
+  placement, so the value is never folded into the read logic. The bench's
+  tables test reads it and checks that writes to 0x0004 to 0x0007 change
+  neither SEED nor CONTROL.
+- Spare cells at both levels, inserted by a stage of their own between
+  placement and the clock tree (``flow/spares.tcl``, settings in
+  ``flow/common.tcl`` and the level files): 93 groups in the partition and
+  47 at the top, each a NAND2, NOR2, two inverters, AOI22, OAI22, XOR2,
+  BUFx8, two plain DFFHQNx1 flops, TIEHI and TIELO. The REVISION ties get
+  their opposite ties beside them in the same stage. The full-scan rule names
+  ``spare_*`` as its one exception.
+- The decision and configuration split across the partition boundary was
+  derived again from release 2.0's arrivals measured on both sides at SS and
+  FF, with minimum delays in place of 0 (the plan, "Budgets from the
+  period"). The partition's routed repair now also sees capture mode.
+- New own checks: ``check-spares`` and ``check-revision-ties``, with bad
+  inputs. The hand-off holds a spare-cell list for each level (35 files).
+- The metal-only ECO stage (``flow/metal_eco.tcl`` and ``flow/metal_eco.mk``)
+  and its trial on release 2.1's routed layouts (``runs/eco-2.1.rst``),
+  not part of the release.
 
 Release 2.0
 -----------

@@ -53,6 +53,17 @@ closure-2.0b        ``fce445b``  partition  fill, GDS           +10.7   0       
 closure-2.0b        ``fce445b``  top        fill, GDS           +39.3   0       +18.0  70        0    3,352
 closure-2.0c        ``fce445b``  partition  fill, GDS           +10.7   0       +13.1  2         0    7,865
 closure-2.0c        ``fce445b``  top        fill, GDS           +39.3   0       +18.0  70        0    3,352
+spare-s1            work tree    partition  fill, GDS           +8.2    0       +13.4  --        --   8,092
+spare-s1            work tree    top        fill, GDS           +1.9    0       +18.1  --        --   3,645
+spare-s2            ``20978f1``  partition  fill, GDS           +6.3    0       +13.6  --        --   --
+spare-s2            ``20978f1``  top        fill, GDS           +22.9   0       +18.0  --        --   3,613
+spare-s3            ``15ff10c``  partition  fill, GDS           +36.4   0       +13.1  --        --   8,021
+spare-s3            ``15ff10c``  top        fill, GDS           +1.4    0       +16.2  --        --   3,446
+closure-2.1         ``72a8c7c``  partition  fill, GDS           +36.4   0       +13.1  --        0    8,021
+closure-2.1         ``72a8c7c``  top        fill, GDS           +21.7   0       +18.1  --        0    3,463
+closure-2.1b        ``8141ed3``  partition  fill, GDS           +36.4   0       +13.1  --        0    8,022
+closure-2.1b        ``8141ed3``  top        fill, GDS           +4.6    0       +18.1  --        0    3,417
+eco-2.1-trial       work tree    top        ECO, fill, GDS      +21.8   0       +18.1  --        0    3,463
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -103,6 +114,16 @@ Records:
   1 GHz.
 - ``baseline-1ghz.rst``: the 1 GHz grade's setup paths by class before any
   change, placed, and on release 1.2's routed layouts.
+- ``boundary-split-2.1.rst``: the decision and configuration split derived
+  again from release 2.0's measured arrivals, and measured on release 2.1.
+- ``closure-2.1.rst``: release 2.1's spare-stage trials (``spare-s1`` to
+  ``-s3``), the release runs ``closure-2.1`` and ``closure-2.1b``, the
+  checks run by hand on the second one's layouts, and release 2.0's figures
+  beside.
+- ``path-classes-2.1.rst``: release 2.1's setup paths by class against
+  release 2.0's.
+- ``eco-2.1.rst``: the metal-only ECO stage and its trial
+  (``eco-2.1-trial``) on ``closure-2.1``'s layouts.
 - ``closure-2.0.rst``: the grade's trials (``trial-a0`` to ``-a4`` and a
   stopped release run), the path classes before and after, the release runs
   ``closure-2.0``, ``closure-2.0b`` and ``closure-2.0c`` (release 2.0
