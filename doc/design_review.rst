@@ -140,6 +140,13 @@ E5     REVISION at 0x0004 behind a decode of       medium    REVISION is decoded
        CONTROL, SEED and STATUS                                                                               written); the mutants on the decode
 =====  ==========================================  ========  ===============================================  ==========================================
 
+The checks in the last column ran on release 2.1's candidate (run
+``closure-2.1b`` and the checks run by hand on its build, in the run record
+"Closure of the ECO-ready base"), the ECO stage's on the trial
+``eco-2.1-trial`` ("Metal-only ECO stage and its trial on release 2.1"),
+and E5's on the bench's tables test and three mutant draws held to the
+decode, none of which reached REVISION's read arm.
+
 The review also found sound the spare count (about 87 groups a partition and
 37 at the top), the placed utilization with spares, the unchanged outlines,
 the synthesized cell counts against the ceilings, the spare flops' clock

@@ -12,8 +12,8 @@ SRAMs.
 
 <img src="doc/images/kapiti_rde_routed.png" width="560" alt="The routed top level: four partitions, the centre region with the flow-table SRAMs, the south corridor and the north band">
 
-The picture is the routed top of release 2.1 (commit `8141ed3`, run
-`closure-2.1`), drawn by `make doc/images/kapiti_rde_routed.png`.
+The picture is the routed top of release 2.1's candidate (commit `8141ed3`,
+run `closure-2.1b`), drawn by `make doc/images/kapiti_rde_routed.png`.
 
 The head is release 2.1, an ECO-ready base of the 1 GHz grade: release 2.0's
 function, die, pins and pin order, with spare cells at both levels and a
