@@ -17,9 +17,10 @@ ECO stage tried on its layouts. It is not signed off yet.
 State
 ~~~~~
 
-The candidate is commit ``71d32e6``, whose design and flow are those of
-``8141ed3``; the two later commits change only the top's list of
-crossings and the records. No single ``make signoff`` from a clean checkout
+The candidate's design and flow are those of commit ``8141ed3``. Later
+commits add the metal-only ECO stage, the records and a mutant draw held to
+the register decode, and change the top's list of crossings (``71d32e6``);
+none changes the layouts. No single ``make signoff`` from a clean checkout
 has passed at both levels yet:
 
 - ``closure-2.1`` (commit ``72a8c7c``) built both levels and the hand-off.

@@ -19,8 +19,9 @@ The head is release 2.1, an ECO-ready base of the 1 GHz grade: release 2.0's
 function, die, pins and pin order, with spare cells at both levels and a
 `REVISION` register (0x0004, reads 0x00000201) whose bits are set in the
 metal layers. Release 2.1 is not signed off yet. Its candidate's design and
-flow are commit `8141ed3` (the head changes only the top's list of
-crossings and the records). The release run `closure-2.1b` built both
+flow are commit `8141ed3`. Later commits add the metal-only ECO stage and
+the records and change the top's list of crossings; none changes the
+layouts. The release run `closure-2.1b` built both
 levels and the hand-off, but its partition sign-off stopped on one check
 that could not run (`rtl` timed out reading the RTL on an overloaded
 machine), so the top's sign-off, the netlist simulations and the own checks
