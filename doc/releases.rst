@@ -38,7 +38,9 @@ has passed at both levels yet:
   cores). The make stopped there, so the top's sign-off, the netlist
   simulations and the own checks were run by hand on that run's build.
 - ``release-2.1-port``: ``signoff run --release`` of the partition on
-  ``closure-2.1b``'s layouts. It had passed 21 checks (slack, rtl, equiv, crossings, power and ir among them) and was still running when this was written.
+  ``closure-2.1b``'s layouts. It had passed 21 checks (slack, rtl, equiv,
+  crossings, power and ir among them) and was still running when this was
+  written.
 - ``closure-2.1b-top``: the top's sign-off on ``closure-2.1b``'s layouts.
   Slack passed 81 of 81 items (setup +16.1 ps in func at SS, hold
   +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,
@@ -53,7 +55,10 @@ has passed at both levels yet:
   0.0161 against 0.0513 ns), as it does without ``--record``.
 - On ``closure-2.1b``'s netlists: shift through all 72 chains (53,960
   flops), the four-state reset of both levels and BIST of all 40 SRAMs at
-  eight phases of ``mbist_en`` (2,567 cycles) passed. The own checks passed as far as they had run when this was written (SLVT, hold buffers, flat timing in every mode and corner, shift edges, the IR maps but the top's functional one, spares and REVISION ties).
+  eight phases of ``mbist_en`` (2,567 cycles) passed. ``make own-checks``
+  passed: SLVT, hold buffers, flat timing in every mode and corner, shift
+  edges, the IR maps of both workloads, the pin order, the hand-off (35
+  files), the scan inputs, the spare cells and the REVISION ties.
 
 Open: one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 the candidate with an empty build folder, on a machine that runs nothing

@@ -29,7 +29,7 @@ Trials
    Partition +6.3 and +13.6 ps, top +22.9 and +18.0 ps, all 16 ties in
    place.
 
-``spare-s3`` (commit ``15ff10c``, the decision and configuration split derived again)
+``spare-s3`` (commit ``15ff10c``, the split derived again)
    The split from measured arrivals (``runs/boundary-split-2.1.rst``) took
    the partition to +36.4 and +13.1 ps. The top read +1.4 and +16.2 ps at
    the flow's repair, on stream inputs whose budget follows the partition's
@@ -94,8 +94,10 @@ Release runs
    release run:
 
    - ``release-2.1-port``: ``signoff run --release`` of the partition, from
-     05:57 UTC. It had passed 21 checks (slack, rtl, equiv, crossings, power and ir among them) and was still running when this was written.
-   - ``closure-2.1b-top``: ``signoff run`` of the top. Slack passed 81 of 81 items (setup +16.1 ps in func at SS, hold
+     05:57 UTC. It had passed 21 checks (slack, rtl, equiv, crossings, power
+     and ir among them) and was still running when this was written.
+   - ``closure-2.1b-top``: ``signoff run`` of the top. Slack passed 81 of 81
+     items (setup +16.1 ps in func at SS, hold
      +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,
      coverage and mutants (93.3% of 30, 95% of 20) passed among 26 checks.
      ``crossings`` failed: two chains now end on ``u_regport.held_addr``,
@@ -109,7 +111,12 @@ Release runs
    - ``make sim-netlist``: shift through all 72 chains (53,960 flops),
      the four-state reset of both levels, and BIST of all 40 SRAMs at eight
      phases of ``mbist_en`` (2,567 cycles), all passed.
-   - ``make own-checks``: SLVT (2.72% and 16.46%), hold buffers (2.69% and 4.80%), flat timing in every mode and corner (func SS setup +4.2 ps, hold +13.4 ps at FF), shift edges (609.0 and 671.8 ps), the IR maps but the top's functional one, ``check-spares`` and ``check-revision-ties`` passed; the rest was still running when this was written.
+   - ``make own-checks``: every check passed: SLVT (2.72% and 16.46%), hold
+     buffers (2.69% and 4.80%), flat timing in every mode and corner (func
+     SS setup +4.2 ps, hold +13.4 ps at FF), shift edges (609.0 and 671.8
+     ps), the IR maps (partition 0.189% func and 0.238% shift, top 1.590%
+     and 1.256%), the pin order, the hand-off (35 files), the scan inputs,
+     ``check-spares`` and ``check-revision-ties``.
 
    A clean ``make signoff`` of the candidate on an otherwise idle machine,
    ``signoff run --release`` at both levels and ``make
@@ -121,27 +128,28 @@ Against release 2.0
 Sign-off figures of ``closure-2.0c`` and of ``closure-2.1b`` (partition
 from the release run, top from ``closure-2.1b-top``):
 
-==========================================  ==============  ==============
+==========================================  ================  ================
 Figure                                      ``closure-2.0c``  ``closure-2.1b``
-==========================================  ==============  ==============
-partition setup slack, func SS (ps)         +11.0           +39.1
-partition hold slack, worst, FF (ps)        +12.2           +6.8
-top setup slack, func SS (ps)               +51.3           +16.1
-top hold slack, worst, FF (ps)              +14.6           +16.5
-flat setup, func SS (ps)                    +32.3           +4.2
-flat hold, FF (ps)                          +13.1           +13.4
-shift edges, SS and FF (ps)                 471.4, 617.7    609.0, 671.8
-SLVT share, partition and top (%)           8.22, 14.85     2.72, 16.46
-hold buffers, partition and top (%)         2.81, 4.76      2.69, 4.80
-IR drop sign-off, partition and top (%)     0.190, 1.772    0.189, 1.775
-power, partition and top (mW)               51.3, 245.8     51.4, 246.3
-cells after layout, partition and top       43,228, 24,502  44,308, 25,150
-spare groups, partition and top             none            93, 47
-spare share of cell area (%)                none            1.86, 2.21
-spare reach, worst register (um)            none            19.6; 19.5, 18.4
-==========================================  ==============  ==============
+==========================================  ================  ================
+partition setup slack, func SS (ps)         +11.0             +39.1
+partition hold slack, worst, FF (ps)        +12.2             +6.8
+top setup slack, func SS (ps)               +51.3             +16.1
+top hold slack, worst, FF (ps)              +14.6             +16.5
+flat setup, func SS (ps)                    +32.3             +4.2
+flat hold, FF (ps)                          +13.1             +13.4
+shift edges, SS and FF (ps)                 471.4, 617.7      609.0, 671.8
+SLVT share, partition and top (%)           8.22, 14.85       2.72, 16.46
+hold buffers, partition and top (%)         2.81, 4.76        2.69, 4.80
+IR drop sign-off, partition and top (%)     0.190, 1.772      0.189, 1.775
+power, partition and top (mW)               51.3, 245.8       51.4, 246.3
+cells after layout, partition and top       43,228, 24,502    44,308, 25,150
+spare groups, partition and top             none              93, 47
+spare share of cell area (%)                none              1.86, 2.21
+spare reach, worst register (um)            none              19.6; 19.5, 18.4
+==========================================  ================  ================
 
-The table is written by hand from the runs' reports: ``scripts/release_figures.py``
+The table is written by hand from the runs' reports:
+``scripts/release_figures.py``
 reads a release run's make log, which ``closure-2.1b`` does not have for the
 top. The script now also reads the spare check's lines, and gives "none" for
 a release without spares.

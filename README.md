@@ -65,7 +65,7 @@ and the release notes set release 2.0's figures beside them.
 | SLVT share | at most 32% | partition 2.72%, top 16.46% | met |
 | shift edges of five groups | 300 ps apart at SS and FF | 609.0 ps at SS, 671.8 ps at FF | met |
 | static IR drop, partition | 0.5% at measured power | sign-off 0.189% func (51.4 mW); own maps 0.189% func, 0.238% shift | met (estimate) |
-| static IR drop, top | 1.9% at measured power | sign-off 1.775% func (246.3 mW); own map 1.256% shift; functional map not finished when this was written | met (estimate) |
+| static IR drop, top | 1.9% at measured power | sign-off 1.775% func (246.3 mW); own maps 1.590% func, 1.256% shift | met (estimate) |
 | scan chains | 16 per partition, 8 in the top, within 5%, spare flops apart | 72 chains pass a shift through, 53,960 flops; spare flops off the chains: 186 in the partition, 94 at the top | met |
 | memory BIST, 40 SRAMs | passes at core speed, each SRAM's fault seen | passes on the final netlists in 2,567 cycles at each of eight phases of `mbist_en`; `make sim-mbist-faults-all` not run on these netlists | met in part |
 | equivalence | final netlists equal to synthesis and RTL | partition `equiv` passed and `rtl` could not run in the make (a time-out under load) but passed in the partition's release sign-off; top `equiv` and `rtl` passed | met |
