@@ -89,8 +89,8 @@ G2     A drop-in whose die, pins or pin order      high      Die, rows, pins (sh
                                                              routed layouts
 G3     The top's own functional IR map scales to   high      Each partition copy's current enters the top's   own IR maps of both workloads, on
        2.000% at 1 GHz against 1.9%, because it              grid at its own M6 supply pins after the         release 1.2 (run ``ir-partition-pins``)
-       puts each copy's current on one node at its           partition's current map; the grid is changed     and on the grade
-       centre                                                at M8 and below only if a level still exceeds
+       puts each copy's current on one node at               partition's current map; the grid is changed     and on the grade
+       its centre                                            at M8 and below only if a level still exceeds
                                                              its share
 G4     The stream ports' shortfall is on the       high      The baseline splits stream data from             path classes of the baseline and the
        handshakes' fan-out (``out_tready`` to                handshakes; an RTL cure (a register slice or a   closure runs; port slack at SS and FF;
