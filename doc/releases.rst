@@ -38,9 +38,10 @@ has passed at both levels yet:
   cores). The make stopped there, so the top's sign-off, the netlist
   simulations and the own checks were run by hand on that run's build.
 - ``release-2.1-port``: ``signoff run --release`` of the partition on
-  ``closure-2.1b``'s layouts. It had passed 21 checks (slack, rtl, equiv,
-  crossings, power and ir among them) and was still running when this was
-  written.
+  ``closure-2.1b``'s layouts. It passed 21 checks (slack, rtl, equiv,
+  crossings, power and ir among them) and was then killed by the
+  out-of-memory killer at 07:30 UTC, with drc, gatesim and mutants
+  undecided.
 - ``closure-2.1b-top``: the top's sign-off on ``closure-2.1b``'s layouts.
   Slack passed 81 of 81 items (setup +16.1 ps in func at SS, hold
   +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,

@@ -94,8 +94,9 @@ Release runs
    release run:
 
    - ``release-2.1-port``: ``signoff run --release`` of the partition, from
-     05:57 UTC. It had passed 21 checks (slack, rtl, equiv, crossings, power
-     and ir among them) and was still running when this was written.
+     05:57 UTC. It passed 21 checks (slack, rtl, equiv, crossings, power
+     and ir among them) and was then killed by the out-of-memory killer at
+     07:30 UTC, with drc, gatesim and mutants undecided.
    - ``closure-2.1b-top``: ``signoff run`` of the top. Slack passed 81 of 81
      items (setup +16.1 ps in func at SS, hold
      +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,
