@@ -96,7 +96,10 @@ Release runs
    - ``release-2.1-port``: ``signoff run --release`` of the partition, from
      05:57 UTC. It passed 21 checks (slack, rtl, equiv, crossings, power
      and ir among them) and was then killed by the out-of-memory killer at
-     07:30 UTC, with drc, gatesim and mutants undecided.
+     07:30 UTC, with drc, gatesim and mutants undecided. A second try
+     from 08:51 UTC, with nothing else running, had passed 20 checks (drc
+     and routing among them, no failure) when this record was written, and
+     ended with the working session.
    - ``closure-2.1b-top``: ``signoff run`` of the top. Slack passed 81 of 81
      items (setup +16.1 ps in func at SS, hold
      +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,
