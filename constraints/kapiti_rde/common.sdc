@@ -5,9 +5,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM comes with a typical view only, and the kit's cells are 1.35 to 1.42 times slower at SS
-# than at TT, so its delays get 40% either way.
+# than at TT, so its delays get 40% either way, and its setup check 40% more.
+# Its hold check keeps the typical value.
 set_timing_derate -early -cell_delay 0.60 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.40 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.40 [get_lib_cells */fakeram_256x64]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
