@@ -22,16 +22,19 @@ module top_bank_arbiter (
   logic [3:0][4:0] winner;
   logic [3:0][4:0] above;
   logic [3:0][4:1] priority_mask;
-  logic [4:0][1:0] waited;
-  logic [4:0][2:0] urgency;
+  logic [4:0][3:0] urgency;
   logic [4:0][4:0] more_urgent;
   logic [3:0][4:0] eligible;
 
   // The outer ports' decisions take two cycles more to go round, so their
   // egress start has two cycles less to absorb a lost grant. A request's
   // urgency is the cycles it has waited plus that difference, and a bank
-  // grants among its most urgent requests first.
+  // grants among its most urgent requests first. Urgency saturates at 15,
+  // above the longest wait outside a table clear (11 cycles), so waiting
+  // requests keep the order of their deadlines and none waits without bound.
   localparam logic [4:0] OUTER = 5'b01001;
+  localparam logic [3:0] URGENCY_OUTER = 4'd2;
+  localparam logic [3:0] URGENCY_LIMIT = 4'd15;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -43,9 +46,6 @@ module top_bank_arbiter (
   end
 
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      urgency[i] = 3'(waited[i]) + (OUTER[i] ? 3'd2 : 3'd0);
-    end
     for (int i = 0; i < 5; i++) begin
       for (int j = 0; j < 5; j++) begin
         more_urgent[i][j] = urgency[j] > urgency[i];
@@ -88,13 +88,13 @@ module top_bank_arbiter (
     end
   end
 
-  // cycles each head request has waited, saturating at three
+  // urgency of each head request
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       if (!rst_n || !valid[i] || (i < 4 ? pop[i] : table_grant)) begin
-        waited[i] <= '0;
-      end else if (waited[i] != 2'd3) begin
-        waited[i] <= waited[i] + 2'd1;
+        urgency[i] <= OUTER[i] ? URGENCY_OUTER : 4'd0;
+      end else if (urgency[i] != URGENCY_LIMIT) begin
+        urgency[i] <= urgency[i] + 4'd1;
       end
     end
   end

@@ -57,7 +57,6 @@ module top_draw_bank (
   logic        data_write;
   logic [7:0]  data_addr;
   logic        data_forward_new;
-  logic        data_forward_last;
   logic [63:0] data_profile;
   logic [63:0] data_state;
   logic [8:0]  data_gap_span;
@@ -76,10 +75,13 @@ module top_draw_bank (
   logic        last_valid;
   logic [7:0]  last_addr;
   logic        write_back;
+  logic        write_pending;
+  logic        write_now;
 
   logic        grant_decision;
   logic        data_decision;
   logic        read_forward_new;
+  logic        read_forward_pending;
   logic        read_forward_last;
   logic [63:0] state_current;
   logic [63:0] draw_state;
@@ -91,11 +93,20 @@ module top_draw_bank (
   assign grant_decision = grant_source != SOURCE_REGISTER;
   assign write_back = second_valid;
 
-  // a grant holds the SRAM pins in its own cycle and for its write-back five
-  // cycles later, so a bank takes no grant right after another or in a
-  // write-back cycle
-  assign ready = !grant_stage_valid && !write_back;
-  assign busy = grant_stage_valid || read_valid || data_valid || first_valid || second_valid;
+  // A bank takes no grant right after another, so grants are two cycles
+  // apart at least. A write-back that meets a grant gives it the SRAM pins
+  // and goes in the next cycle, which is always free of grants.
+  assign ready = !grant_stage_valid;
+  assign write_now = write_pending || (write_back && !grant_valid);
+  assign busy = grant_stage_valid || read_valid || data_valid || first_valid || second_valid || write_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_write) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_back && grant_valid;
+    end
+  end
 
   // SRAM pins
   always_ff @(posedge clk) begin
@@ -109,7 +120,7 @@ module top_draw_bank (
       profile_we <= 1'b1;
       state_ce <= 1'b1;
       state_we <= 1'b1;
-    end else if (write_back) begin
+    end else if (write_now) begin
       profile_ce <= 1'b0;
       profile_we <= 1'b0;
       state_ce <= 1'b1;
@@ -130,7 +141,7 @@ module top_draw_bank (
   always_ff @(posedge clk) begin
     if (clear_write) begin
       ram_addr <= clear_addr;
-    end else if (write_back) begin
+    end else if (write_now) begin
       ram_addr <= second_addr;
     end else if (grant_valid) begin
       ram_addr <= grant_addr;
@@ -142,7 +153,7 @@ module top_draw_bank (
     if (clear_write) begin
       profile_wdata <= '0;
       state_wdata <= {16'd0, clear_seed, 16'd0};
-    end else if (write_back) begin
+    end else if (write_now) begin
       state_wdata <= second_state;
     end else if (grant_valid && !grant_decision && !table_select && table_write) begin
       profile_wdata <= table_word;
@@ -153,13 +164,13 @@ module top_draw_bank (
   always_ff @(posedge clk) begin
     if (!rst_n || clear_write) begin
       last_valid <= 1'b0;
-    end else if (write_back) begin
+    end else if (write_now) begin
       last_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_back) begin
+    if (write_now) begin
       last_addr <= second_addr;
     end
   end
@@ -199,9 +210,14 @@ module top_draw_bank (
     end
   end
 
-  // pick the newest state a cycle early, to keep the compare off the draw path
-  assign read_forward_new = first_valid && first_writes_state && (first_addr == read_addr);
-  assign read_forward_last = write_back ? (second_addr == read_addr) : (last_valid && (last_addr == read_addr));
+  // Pick the newest state a cycle early, to keep the compare off the draw
+  // path. A state that is still to be written comes from stage two in the
+  // data stage; one whose write is under way or done after the SRAM read
+  // replaces the read data here.
+  assign read_forward_new = (first_valid && first_writes_state && (first_addr == read_addr))
+                         || (write_back && (second_addr == read_addr));
+  assign read_forward_pending = write_pending && (second_addr == read_addr);
+  assign read_forward_last = last_valid && (last_addr == read_addr);
 
   // data stage
   // the gap span is formed from the SRAM output to shorten stage one
@@ -220,23 +236,20 @@ module top_draw_bank (
       data_write <= read_write;
       data_addr <= read_addr;
       data_forward_new <= read_forward_new;
-      data_forward_last <= read_forward_last;
       data_profile <= profile_rdata;
-      data_state <= state_rdata;
+      if (read_forward_pending) begin
+        data_state <= second_state;
+      end else if (read_forward_last) begin
+        data_state <= state_wdata;
+      end else begin
+        data_state <= state_rdata;
+      end
       data_gap_span <= {1'b0, profile_rdata[55:48]} - {1'b0, profile_rdata[47:40]} + 9'd1;
       data_gap_fixed <= profile_rdata[55:48] < profile_rdata[47:40];
     end
   end
 
-  always_comb begin
-    if (data_forward_new) begin
-      state_current = second_state;
-    end else if (data_forward_last) begin
-      state_current = state_wdata;
-    end else begin
-      state_current = data_state;
-    end
-  end
+  assign state_current = data_forward_new ? second_state : data_state;
 
   assign data_decision = data_source != SOURCE_REGISTER;
 
