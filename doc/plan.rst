@@ -125,20 +125,36 @@ Request path
 ~~~~~~~~~~~~
 
 Each port has a queue of four requests, matched by the partition's four
-credits. The bank arbiter grants each bank at most every second cycle, since a
-grant reads the draw state and writes it back. Among the requests for one
-bank it grants the most urgent first and breaks ties by round robin. A
-request's urgency is the number of cycles it has waited (saturating at three)
-plus two at the outer ports, whose round trip is two cycles longer, so each
-request is granted in the order of its egress deadline. Register accesses to
-the tables are granted by the same arbiter at no added urgency, so they are
-ordered with decisions. A
+credits. The bank arbiter grants each bank at most every second cycle, since
+the draw of one grant needs the state that the grant before it wrote. A
 bank's pipeline is: grant and SRAM address register, SRAM read, read data
 register, two stages of draw arithmetic, response register and write-back.
+The write-back takes the SRAM pins five cycles after its grant. When a grant
+falls in that cycle, the grant keeps the pins and the write-back goes in the
+next cycle, which never holds a grant, so a write-back never delays a grant.
 Every bank has the same fixed latency, and each port's requests are granted
 in order, so responses return to each port in request order. A request for a
-flow that is still in flight in its bank takes the newer state from a
-forwarding path instead of the SRAM.
+flow that is still in flight in its bank, or whose write-back is late, takes
+the newer state from a forwarding path instead of the SRAM.
+
+Among the requests for one bank the arbiter grants the most urgent first, and
+breaks ties by round robin from the last winner. A request's urgency is 2 at
+the outer ports and 0 elsewhere when it reaches the arbiter, and grows by one
+each cycle that it waits, up to 15. The outer ports' round trip is two cycles
+longer, so requests are granted in the order of their egress deadlines.
+Register accesses to the tables are granted by the same arbiter with the
+urgency of an inner port, so they are ordered with decisions.
+
+Every wait is bounded. A request that reaches the arbiter later than another
+is never more urgent than it, except an outer port's request that comes at
+most two cycles after an inner port's. Each of the five requesters has one
+request at a time, and the one granted in the cycle that a request arrives,
+or in the cycle after, can come before it once more. At most five grants,
+two cycles apart, therefore come before any request, which is granted within
+11 cycles of reaching the arbiter (9 at the outer ports) and never reaches the
+urgency limit. No bank grants during a table clear. The requests that then
+reach the limit tie, and the round robin grants each of them within five
+grants after the clear.
 
 Register port
 ~~~~~~~~~~~~~
@@ -179,8 +195,8 @@ Egress starts a packet no earlier than 14 cycles after its first segment is
 linked, which brings both kinds of port to 20 cycles, the specification's
 limit. The five cycles that the inner ports wait (three at the outer ports)
 absorb the decision delay of bank contention. A bank grants every second
-cycle, so a request that loses to one other waits two cycles and one that
-loses to two others waits four. With the most urgent request granted first,
+cycle whatever the cycles of its earlier grants, so a request that loses to
+one other waits two cycles and one that loses to two others waits four. With the most urgent request granted first,
 every two- and three-way collision on one bank is absorbed at every port. Four
 ports on one bank in one grant slot need six cycles, and one of them then
 starts a cycle late. A decision later than its start would otherwise cost an
