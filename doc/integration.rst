@@ -93,10 +93,12 @@ SRAMs
 
 The SRAM (``fakeram_256x64``) comes with a typical Liberty view and no layout.
 The typical view stands in at all three corners, and the SDCs derate its cell
-delays by 40% either way (0.60 early, 1.40 late), because the kit's standard
-cells are 1.35 to 1.42 times slower at SS than at TT. In the functional
-workload an SRAM is taken at 4.71 mW, the specification's 4 mW at 850 MHz
-scaled with the clock, in place of the 1.31 mW that its view gives at 1 GHz.
+delays by 40% either way (0.60 early, 1.40 late) and its setup check by 40%
+late (70 ps in place of 50), because the kit's standard cells are 1.35 to 1.42
+times slower at SS than at TT. Its hold check keeps the typical 50 ps. In
+the functional workload an SRAM is taken at 4.71 mW, the specification's 4 mW
+at 850 MHz scaled with the clock, in place of the 1.31 mW that its view gives
+at 1 GHz.
 In shift it is taken at the specified 0.5 mW. In the GDS each SRAM is an empty
 cell of that name, and the sign-off's DRC and LVS do not cover its inside. The
 SRAMs' paths, power and IR drop are therefore estimates.
@@ -179,8 +181,9 @@ Reset              Minimum length            Effect alone
 ``rst_n``          16 cycles of ``clk``      resets the core logic of every level and the register port's handshake in
                                              both domains. Packets in the block are lost, counters and registers return
                                              to their reset values, and the top clears its tables after the release. An
-                                             access in flight is cancelled. A read has no effect and a write may or may
-                                             not take effect.
+                                             access in flight is cancelled. A cancelled write may or may not take
+                                             effect. A cancelled read has no effect, except that a read of a table's
+                                             low half may load that table's read stage.
 ``reg_rst_n``      2 cycles of ``reg_clk``   resets the ``reg_clk`` side of the register port. Traffic goes on. An
                                              access in flight is cancelled as above, and a new access starts only after
                                              the core side has finished or dropped it.
@@ -456,12 +459,13 @@ Pin             Dir    Function
 ``mbist_fail``  out    some SRAM failed, valid while ``mbist_done`` is high
 ==============  =====  ==========================================================
 
-1. Reset the block in functional mode with ``clk`` running at 1 GHz, and
-   stop the traffic: no stream valid and no register access.
-2. Raise ``mbist_en``. Five controllers, one in each partition and one in the
-   top, test their eight SRAMs at once. Each takes ``mbist_en`` through a
-   two-flop synchronizer on ``clk``. The stream readies and valids fall at
-   once and ``reg_ack`` stays low.
+1. Reset the block in functional mode with ``clk`` running at 1 GHz. Lower
+   every ``in<p>_tvalid`` and start no further register access.
+2. Raise ``mbist_en`` while every ``in<p>_tvalid`` and ``out<p>_tvalid`` is
+   low and no register access is in flight. Five controllers, one in each
+   partition and one in the top, test their eight SRAMs at once. Each takes
+   ``mbist_en`` through a two-flop synchronizer on ``clk``. The stream
+   readies fall at once, and ``out<p>_tvalid`` and ``reg_ack`` stay low.
 3. Keep ``mbist_en`` high. A controller makes ten passes over 256 words, so
    ``mbist_done`` rises 2,560 to 2,576 cycles of ``clk`` after ``mbist_en``
    (the netlist test's window). It rose after 2,567 cycles, 2.567 us at
@@ -512,8 +516,10 @@ The readies and valids are gated by ``test_mode`` and ``mbist_en`` directly,
 and by a reset synchronizer in each partition that is cleared as soon as
 ``rst_n`` falls. They therefore fall in the cycle that ``test_mode`` or
 ``mbist_en`` rises or ``rst_n`` falls, and a packet that is being transferred
-is cut off. As in functional mode, ``out<p>_tdata`` and the other output
-fields mean nothing while ``out<p>_tvalid`` is low.
+as ``test_mode`` rises or ``rst_n`` falls is cut off. ``mbist_en`` rises only
+while every ``in<p>_tvalid`` and ``out<p>_tvalid`` is low and no register
+access is in flight. As in functional mode, ``out<p>_tdata`` and the other
+output fields mean nothing while ``out<p>_tvalid`` is low.
 
 Spare cells and REVISION
 ------------------------

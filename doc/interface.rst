@@ -165,9 +165,10 @@ writes every flow's words: the profile becomes 0 (every packet passes) and the
 draw state becomes ``next_seq = 0``, ``last_hold = 0``, ``last_dup = 0`` and
 ``rng = seed(f)``, where ``seed(f) = SEED ^ (f * 32'h9E3779B1)`` in 32-bit
 arithmetic, replaced by ``32'h00000001`` when it is zero. Distinct flows
-therefore draw distinct sequences, and no generator starts at zero. The clear
-takes 256 cycles of ``clk``. SEED keeps its value over a clear but not over a
-core reset.
+therefore draw distinct sequences, and no generator starts at zero. A clear
+starts once the decisions already granted have finished. It then takes 256
+cycles of ``clk`` and writes flows 4r to 4r + 3 in its r-th cycle, from flow 0
+up. SEED keeps its value over a clear but not over a core reset.
 
 Requests of one flow from two ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,18 +218,25 @@ Held pages count every page allocated to a held packet, including pages of a
 held packet whose segments are still arriving. While the held pages exceed
 HOLD_CAP, no decision is applied, and the oldest held entry is released to
 the tail of the egress queue, one at a time, until the held pages are at or
-below HOLD_CAP. An entry whose age reaches AGE_LIMIT is released to the tail
-of the egress queue. Each of these early releases is counted. Their place in
+below HOLD_CAP. The oldest held entry is released to the tail of the egress
+queue once its age is at least AGE_LIMIT, so a limit lowered below the age of
+an entry releases it at once. An entry's age counts the ticks of a
+free-running timer of 256 cycles, modulo 512 ticks, so an entry held for 512
+ticks or more (with AGE_LIMIT at 0) reads younger than it is. An entry that
+is the oldest is released (AGE_LIMIT - 1) x 256 + 2 to AGE_LIMIT x 256 + 1
+cycles after it was held, unless a cap release or a decision goes first.
+Each of these early releases is counted. Their place in
 the output order depends on timing and is free, so a test that checks the
 exact order sets AGE_LIMIT to 0 and keeps the held pages at or below HOLD_CAP.
 
 Duplicates
 ~~~~~~~~~~
 
-A packet with ``dup`` set, passed or held, is sent twice back to back when it
-reaches the head of the egress queue: first with copy 0, then with copy 1.
-It starts only once its last stored segment has been written, which for a
-cut packet is its 288th segment. A packet without ``dup`` starts 14 cycles
+A packet with ``dup`` set, passed or held, is sent twice when it reaches the
+head of the egress queue, first with copy 0 and then with copy 1. It starts
+only once its last stored segment has been written, which for a cut packet is
+its 288th segment. While ``out<p>_tready`` is high, copy 1 starts in the cycle
+after the last segment of copy 0. A packet without ``dup`` starts 14 cycles
 after its first segment is linked into the egress queue, or later if its
 decision or an earlier packet keeps it. The fixed start gives a decision that
 bank contention delays by up to five cycles (three at the outer ports) room
@@ -270,7 +278,9 @@ them until ``reg_ack`` rises, then lowers ``reg_req``. ``reg_ack`` falls after
 ``reg_req`` is seen low, and the next access may start once ``reg_ack`` is
 low. ``reg_rdata`` is valid while ``reg_ack`` is high. An access takes about
 six ``reg_clk`` cycles, plus the time the core side waits for a table clear,
-the bank arbiter or a port's configuration bus.
+the bank arbiter or a port's configuration bus. Outside a table clear the bank
+arbiter grants a table access within 11 ``clk`` cycles, however busy the
+ports keep its bank.
 
 ``reg_ack`` stays low while either domain is in reset, while ``test_mode`` or
 ``mbist_en`` is high, and until the table clear after a core reset is done.
@@ -278,14 +288,14 @@ the bank arbiter or a port's configuration bus.
 Address map
 ~~~~~~~~~~~
 
-=================  ====================================================
+=================  ============================================================================
 Address            Target
-=================  ====================================================
+=================  ============================================================================
 ``0x0000-0x0004``  global registers
-``0x1000-0x1FFF``  port registers: bits 11:10 the port, bits 7:0 the register
+``0x1000-0x1FFF``  port registers: bits 11:10 the port, bits 9:8 ignored, bits 7:0 the register
 ``0x8000-0x87FF``  profile table: bits 10:1 the flow, bit 0 the half
 ``0xC000-0xC7FF``  draw-state table: bits 10:1 the flow, bit 0 the half
-=================  ====================================================
+=================  ============================================================================
 
 Other addresses read 0 and ignore writes, and are acknowledged.
 
@@ -297,10 +307,12 @@ Addr    Name         Type  Reset         Function
 0x0000  ID           RO    0x4B524445    block identifier
 0x0001  CONTROL      RW    0             bit 0 CLEAR: writing 1 starts a table clear, reads 1 while it runs
 0x0002  SEED         RW    0x00000001    global seed of the table clear
-0x0003  STATUS       RO    0             bit 0 clear running, bits 7:4 one per port, set once it has its credits
+0x0003  STATUS       RO    0             bit 0 clear running, bits 7:4 one per port (below)
 0x0004  REVISION     RO    0x00000201    bits 15:8 major and bits 7:0 minor number of the release
 ======  ===========  ====  ============  =====================================================
 
+STATUS bits 7:4 hold one bit per port, set once the top has sent the port its
+four decision credits after a core reset, and kept until the next core reset.
 Each global register is decoded on the whole address, so ``0x0005`` to
 ``0x0007`` read 0 and ignore writes like any other unmapped address.
 REVISION reads 0x00000201 in release 2.1, and a later revision made in the
@@ -311,7 +323,7 @@ Port registers (``0x1000 + 0x400 * p + register``)
 ========  ==============  ====  =====  ==========================================================
 Register  Name            Type  Reset  Function
 ========  ==============  ====  =====  ==========================================================
-0x00      HOLD_CAP        RW    224    9 bits, held-page cap; a value above 224 is stored as 224
+0x00      HOLD_CAP        RW    224    9 bits, held-page cap, at most 224 (below)
 0x01      AGE_LIMIT       RW    0      8 bits, age release in units of 256 cycles, 0 turns it off
 0x02      HELD_PAGES      RO    0      pages now held
 0x03      HELD_COUNT      RO    0      held entries in use
@@ -326,7 +338,9 @@ Register  Name            Type  Reset  Function
 0x17      CUT             RC    0      packets cut at 288 segments
 ========  ==============  ====  =====  ==========================================================
 
-RC counters are 32 bits, read normally and cleared by any write.
+A written HOLD_CAP value above 224, compared on all 32 bits, is stored as 224
+(0x264 reads back 224, not 100). RC counters are 32 bits, read normally and
+cleared by any write.
 
 Table words
 ~~~~~~~~~~~
@@ -338,14 +352,15 @@ to the flow's word in one SRAM write. The acknowledge of the high-half write
 comes after the commit. A read of the low half reads the whole word through
 the bank arbiter, returns bits 31:0 and keeps bits 63:32 in the table's read
 stage. A read of the high half returns the read stage and reaches no SRAM.
-Each table has its own write and read stage.
+Each table has its own write and read stage. The write stages are not reset,
+and a clear leaves them as they are.
 
 A register access to a table, including a write to a stage, that arrives
-during a table clear waits for the clear to end. Accesses to the global and
-port registers go ahead during a clear. Decisions already granted when a
-clear starts finish before it writes, and queued requests wait for its end.
-Writing CONTROL.CLEAR with 1 while a clear runs starts it again from flow 0,
-and a SEED written during a clear applies to the flows not yet cleared.
+during a table clear waits for the clear to end, and so do decision requests
+not yet granted. Accesses to the global and port registers go ahead during a
+clear. Writing CONTROL.CLEAR with 1 while a clear runs starts it again from
+flow 0, and a SEED written during a clear applies to the flows not yet
+cleared.
 
 Resets
 ------
@@ -356,7 +371,9 @@ Reset                     Effect
 ``rst_n`` alone           resets the core logic of every level and the register port's handshake in both
                           domains. Packets in the block are lost, counters and registers return to their
                           reset values, and the top clears its tables after the release. An access in
-                          flight is cancelled: a read has no effect and a write may or may not take effect.
+                          flight is cancelled. A cancelled write may or may not take effect. A cancelled
+                          read has no effect, except that a read of a table's low half may load that
+                          table's read stage.
 ``reg_rst_n`` alone       resets the ``reg_clk`` side of the register port. Traffic goes on. An access in
                           flight is cancelled as above. The core side finishes or drops the cancelled
                           access and gives it no acknowledge, and a new access starts only after that.
@@ -366,10 +383,11 @@ both                      as ``rst_n``
 Both resets are asserted asynchronously and released through a synchronizer
 in each level. ``rst_n`` must be held low for at least 16 cycles of ``clk``
 and ``reg_rst_n`` for at least 2 cycles of ``reg_clk``. Both clocks must run
-during a reset and at its release. After ``rst_n`` rises, ``in<p>_tready``
-stays low until the table clear is done, about 265 cycles. An access whose
-``reg_req`` is high when a reset ends is taken as a new access once the core
-is ready.
+during a reset and at its release. ``reg_clk`` may stop between accesses,
+while ``reg_req`` and ``reg_ack`` are low. After ``rst_n`` rises,
+``in<p>_tready`` stays low until the table clear is done, about 265 cycles.
+An access whose ``reg_req`` is high when a reset ends is taken as a new
+access once the core is ready.
 
 Test and memory BIST
 --------------------
@@ -383,12 +401,14 @@ and every ``scan_clk`` bit are low. Stream valids and readies and
 functional mode with ``rst_n`` low.
 
 ``mbist_en`` high starts the March C- test of every SRAM at core speed: the
-eight in each port and the eight in the top. ``mbist_done`` rises when all
-five controllers have finished and ``mbist_fail`` then shows whether any SRAM
-failed. While ``mbist_en`` is high no stream transfer takes place and the
-register port gives no acknowledge. Packets in flight when ``mbist_en``
-rises are lost. BIST is left with ``rst_n`` low, after which the tables are
-cleared again.
+eight in each port and the eight in the top. ``mbist_done`` rises two cycles
+after the last of the five controllers has finished, and ``mbist_fail`` then
+shows whether any SRAM failed. The controllers can start a cycle apart, so a
+partition's ``mbist_done`` rises two or three cycles before the block's. While ``mbist_en`` is high no stream transfer takes place and the
+register port gives no acknowledge. ``mbist_en`` rises only while every
+``in<p>_tvalid`` and ``out<p>_tvalid`` is low and no register access is in
+flight. BIST is left with ``rst_n`` low, after which the tables are cleared
+again.
 
 Partition ports
 ---------------

@@ -397,8 +397,9 @@ register port crossings         one core period          1,176 ps   1,000 ps   `
 ``mbist_en`` across the top     two core periods         2,352 ps   2,000 ps   its spread across the die is 944 ps
                                                                                at SS on release 1.2's layout
 ``mbist_en`` in a partition     one core period          1,176 ps   1,000 ps
-SRAM typical-view derate        40% either way           10%        40%        the kit's cells are 1.35 to 1.42
-                                                                               times slower at SS than at TT
+SRAM typical-view derate        40% either way on        10%        40%        the kit's cells are 1.35 to 1.42
+                                delays, 40% late on the                        times slower at SS than at TT
+                                setup check
 own simulation benches          the core period          1.176 ns   1.000 ns   ``+period_ns`` of the bench runs,
                                                                                ``CORE_PERIOD`` of the own benches
 ==============================  =======================  =========  =========  ====================================

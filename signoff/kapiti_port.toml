@@ -92,7 +92,7 @@ reason = "the BIST start, through a two-flop synchronizer"
 scheme = "other"
 from = ["mbist_en"]
 modes = ["mbist"]
-reason = "closes the stream ports and stops the credits as BIST starts; traffic has stopped before mbist_en rises, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
+reason = "closes the stream ports and stops the credits as BIST starts; mbist_en rises only while in_tvalid and out_tvalid are low and no register access is in flight, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
 
 [[crossing]]
 scheme = "reset"

@@ -107,7 +107,7 @@ reason = "the BIST start, through the same two-flop synchronizer as in each part
 scheme = "other"
 from = ["mbist_en"]
 modes = ["mbist"]
-reason = "stops the credits and the register port's engine as BIST starts; traffic has stopped before mbist_en rises, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
+reason = "stops the credits and the register port's engine as BIST starts; mbist_en rises only while every in<p>_tvalid and out<p>_tvalid is low and no register access is in flight, and BIST ends with rst_n low, which clears what these registers hold before mbist_en falls"
 
 [[crossing]]
 scheme = "other"
