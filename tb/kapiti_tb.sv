@@ -24,6 +24,20 @@ module kapiti_tb;
   localparam int LATENCY_BOUND = 20;
   localparam real RESUME_BOUND = 1.25;
 
+  // bank contention
+  localparam int SLOT_SEGMENTS = 5;
+  localparam int AFTER_SLOTS = 14;
+  localparam int RANDOM_SLOTS = 2400;
+  localparam int SHARE_WINDOW = 3000;
+  localparam int SHARE_PERCENT = 80;
+  // A first segment may wait three times the even grant interval of two cycles a port on the bank.
+  localparam int SHARE_WAIT_PER_PORT = 6;
+  localparam int LINE_PACKETS = 1000;
+  localparam int LINE_CYCLES = 7;
+  // longest wait of a request at the bank arbiter
+  localparam int BANK_WAIT = 11;
+  localparam int TABLE_WAIT_GIVE_UP = 1000;
+
   // entries aged this long fill most of the held table when packets come 540 to 600 cycles apart
   localparam int AGE_SLOTS_LIMIT = 32;
 
@@ -69,6 +83,7 @@ module kapiti_tb;
     bit        decided;
     longint    accept_cycle;
     longint    last_cycle;
+    longint    out_cycle;
     int        copies;
     int        order;
   } packet_t;
@@ -254,6 +269,8 @@ module kapiti_tb;
   int window_unready [PORTS];
   longint lost_in_at [PORTS][$];
   longint lost_out_at [PORTS][$];
+  int first_wait [PORTS];
+  int first_wait_worst [PORTS];
 
   // loose checking of a flow that meets a table write
   int loose_accepted [PORTS][$];
@@ -400,6 +417,7 @@ module kapiti_tb;
     k.out_length = pl.length > MAX_SEGMENTS ? MAX_SEGMENTS : pl.length;
     k.accept_cycle = cycle;
     k.last_cycle = -1;
+    k.out_cycle = -1;
     k.copies = 0;
     k.order = in_order[p]++;
     k.decided = 0;
@@ -458,6 +476,15 @@ module kapiti_tb;
           window_in[p]++;
         else
           lost_in_at[p].push_back(cycle);
+        if (presenting[p] && in_seg[p] == 0 && in_tvalid[p] === 1'b1) begin
+          if (in_tready[p] === 1'b1) begin
+            first_wait[p] = 0;
+          end else begin
+            first_wait[p]++;
+            if (first_wait[p] > first_wait_worst[p])
+              first_wait_worst[p] = first_wait[p];
+          end
+        end
       end
       if (took) begin
         in_count[p]++;
@@ -576,6 +603,8 @@ module kapiti_tb;
           miss($sformatf("out%0d flow %0d sequence %0d left %0d cycles after it was accepted with AGE_LIMIT %0d", p,
                          packets[out_packet[p]].flow, packets[out_packet[p]].d.seq, held_for, age_limit_check));
       end
+      if (out_packet[p] >= 0 && !out_copy[p])
+        packets[out_packet[p]].out_cycle = present_cycle[p];
       if (latency_on && out_packet[p] >= 0 && !out_copy[p]) begin
         longint latency = present_cycle[p] - packets[out_packet[p]].accept_cycle;
         if (latency > longint'(latency_max))
@@ -1025,6 +1054,8 @@ module kapiti_tb;
       window_unready[p] = 0;
       lost_in_at[p].delete();
       lost_out_at[p].delete();
+      first_wait[p] = 0;
+      first_wait_worst[p] = 0;
     end
   endfunction
 
@@ -2317,6 +2348,467 @@ module kapiti_tb;
     wait_quiet(3000, "traffic after the resets");
   endtask
 
+  function automatic string port_list(bit [3:0] ports);
+    string text = "";
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        text = {text, text == "" ? "" : ",", $sformatf("%0d", p)};
+    return text;
+  endfunction
+
+  function automatic void window_losses(output int lost_in, output int lost_out, output string where);
+    int cycles = int'(window_to - window_from);
+    lost_in = 0;
+    lost_out = 0;
+    where = "";
+    for (int p = 0; p < PORTS; p++) begin
+      int port_in = cycles - window_in[p];
+      int port_out = cycles - window_out[p];
+      if (window_unoffered[p] > 0)
+        miss($sformatf("bench: port %0d offered no segment in %0d cycles of the window", p, window_unoffered[p]));
+      if (window_unready[p] > 0)
+        miss($sformatf("bench: out%0d_tready low in %0d cycles of the window", p, window_unready[p]));
+      if (port_in + port_out > 0)
+        where = {where, $sformatf(", port %0d %0d in %0d out", p, port_in, port_out)};
+      lost_in += port_in;
+      lost_out += port_out;
+    end
+  endfunction
+
+  // Port p asks bank (p + slot + b) % 4, except that port `earlier` alone asks bank b in slot 6, the ports
+  // `ports` ask it in slot 7 and no port asks it in slot 8. A port moved off bank b in slot 8 takes a bank
+  // that slot 7 left idle.
+  task automatic slots_once(int b, int earlier, bit [3:0] ports, output int lost_in, output int lost_out,
+                            output int worst);
+    int bank [AFTER_SLOTS][PORTS];
+    bit [3:0] used;
+    longint start;
+    string where;
+    for (int k = 0; k < AFTER_SLOTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        bank[k][p] = (p + k + b) % 4;
+
+    for (int p = 0; p < PORTS; p++)
+      if (bank[6][p] == b)
+        bank[6][p] = bank[6][earlier];
+    bank[6][earlier] = b;
+
+    used = 4'(1 << b);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        bank[7][p] = b;
+      else if (bank[7][p] != b)
+        used[bank[7][p]] = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (!ports[p] && bank[7][p] == b)
+        for (int other = 0; other < 4; other++)
+          if (!used[other]) begin
+            bank[7][p] = other;
+            used[other] = 1'b1;
+            break;
+          end
+
+    for (int p = 0; p < PORTS; p++)
+      if (bank[8][p] == b) begin
+        bank[8][p] = (b + 1) % 4;
+        for (int other = 0; other < 4; other++)
+          if (!used[other]) begin
+            bank[8][p] = other;
+            break;
+          end
+      end
+
+    start = cycle + 20;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < AFTER_SLOTS; k++)
+        add_packet(p, flow_of(p, bank[k][p] + 4 * k), SLOT_SEGMENTS, 0, k == 0 ? start : 0, 32);
+    latency_max = -1;
+    latency_on = 1'b1;
+    open_window(start + 30, AFTER_SLOTS * SLOT_SEGMENTS - 30);
+    wait_window();
+    window_losses(lost_in, lost_out, where);
+    wait_quiet(1000, test_name);
+    latency_on = 1'b0;
+    worst = latency_max;
+    $display("bank_slots bank %0d: port %0d in slot 6, ports %s in slot 7: %0d input and %0d output cycles lost, worst latency %0d%s",
+             b, earlier, port_list(ports), lost_in, lost_out, worst, where);
+  endtask
+
+  // Back-to-back packets in slots of random banks. In a confined run no slot puts four ports on one bank, and
+  // no bank is asked by two or more ports in two slots running. Each loss is put down to the slot whose packet
+  // came late.
+  task automatic random_slots(input bit confined, output int collisions [5], output int lost_in,
+                              output int lost_out);
+    int banks [RANDOM_SLOTS][PORTS];
+    int tags [RANDOM_SLOTS][PORTS];
+    int most [RANDOM_SLOTS];
+    int index_of [int];
+    int first_packet = packets.size();
+    int shown = 0;
+    int elsewhere = 0;
+    int near_four = 0;
+    string kind = confined ? "confined" : "free";
+    string where;
+    longint start = cycle + 20;
+    collisions = '{0, 0, 0, 0, 0};
+    for (int k = 0; k < RANDOM_SLOTS; k++) begin
+      int flows [PORTS];
+      bit good;
+      do begin
+        int on_bank [4] = '{0, 0, 0, 0};
+        most[k] = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          flows[p] = flow_of(p, random_range(0, 63));
+          banks[k][p] = flows[p] % 4;
+          on_bank[banks[k][p]]++;
+        end
+        good = 1'b1;
+        for (int bank = 0; bank < 4; bank++) begin
+          int before_count = 0;
+          if (on_bank[bank] > most[k])
+            most[k] = on_bank[bank];
+          if (k > 0)
+            for (int p = 0; p < PORTS; p++)
+              if (banks[k - 1][p] == bank)
+                before_count++;
+          if (on_bank[bank] == 4 || (on_bank[bank] >= 2 && before_count >= 2))
+            good = 1'b0;
+        end
+      end while (confined && !good);
+      collisions[most[k]]++;
+      for (int p = 0; p < PORTS; p++) begin
+        tags[k][p] = next_tag;
+        add_packet(p, flows[p], SLOT_SEGMENTS, 0, k == 0 ? start : 0, 32);
+      end
+    end
+    latency_max = -1;
+    latency_on = 1'b1;
+    open_window(start + 30, RANDOM_SLOTS * SLOT_SEGMENTS - 30);
+    wait_window();
+    window_losses(lost_in, lost_out, where);
+    wait_quiet(3000, test_name);
+    latency_on = 1'b0;
+
+    for (int i = first_packet; i < packets.size(); i++)
+      index_of[packets[i].tag] = i;
+    for (int k = 1; k < RANDOM_SLOTS; k++)
+      for (int p = 0; p < PORTS; p++) begin
+        int late_out;
+        int late_in;
+        if (!index_of.exists(tags[k][p]) || !index_of.exists(tags[k - 1][p]))
+          continue;
+        late_out = int'(packets[index_of[tags[k][p]]].out_cycle - packets[index_of[tags[k - 1][p]]].out_cycle)
+                   - SLOT_SEGMENTS;
+        late_in = int'(packets[index_of[tags[k][p]]].accept_cycle - packets[index_of[tags[k - 1][p]]].accept_cycle)
+                  - SLOT_SEGMENTS;
+        if (late_out + late_in <= 0)
+          continue;
+        if (late_out > 0) begin
+          if (most[k] < 4 && most[k - 1] < 4)
+            elsewhere += late_out;
+          else
+            near_four += late_out;
+        end
+        if (shown < 5) begin
+          shown++;
+          $display("bank_slots %s: port %0d slot %0d %0d output and %0d input cycles late, banks by port %0d%0d%0d%0d then %0d%0d%0d%0d",
+                   kind, p, k, late_out, late_in, banks[k - 1][0], banks[k - 1][1], banks[k - 1][2], banks[k - 1][3],
+                   banks[k][0], banks[k][1], banks[k][2], banks[k][3]);
+        end
+      end
+    $display("bank_slots random %s: %0d slots, %0d of four ports on one bank, %0d of three, %0d of two; %0d input and %0d output cycles lost of %0d, packets late by %0d output cycles at or after a four-way collision and %0d elsewhere, worst latency %0d%s",
+             kind, RANDOM_SLOTS, collisions[4], collisions[3], collisions[2], lost_in, lost_out,
+             window_to - window_from, near_four, elsewhere, latency_max, where);
+  endtask
+
+  task automatic run_bank_slots();
+    int lost_in;
+    int lost_out;
+    int worst;
+    int cases = 0;
+    int losing = 0;
+    int total_in = 0;
+    int total_out = 0;
+    int worst_latency = 0;
+    string first_losing = "";
+    int collisions [5];
+    watchdog_cycles = cycle + 90000;
+    power_up();
+    wait_ready();
+
+    // three and two ports on a bank that one port asked in the slot before
+    for (int count = 3; count >= 2; count--)
+      for (int ports = 1; ports < 16; ports++) begin
+        if ($countones(4'(ports)) != count)
+          continue;
+        for (int b = 0; b < 4; b++)
+          for (int earlier = 0; earlier < PORTS; earlier++) begin
+            slots_once(b, earlier, 4'(ports), lost_in, lost_out, worst);
+            cases++;
+            if (worst > worst_latency)
+              worst_latency = worst;
+            if (lost_in + lost_out > 0) begin
+              if (losing == 0)
+                first_losing = $sformatf("bank %0d, port %0d then ports %s", b, earlier, port_list(4'(ports)));
+              losing++;
+            end
+            total_in += lost_in;
+            total_out += lost_out;
+          end
+      end
+    $display("bank_slots: %0d collisions after a same-bank request, %0d input and %0d output cycles lost in %0d of them, worst latency %0d",
+             cases, total_in, total_out, losing, worst_latency);
+    if (losing > 0)
+      miss($sformatf("bank_slots: %0d input and %0d output cycles lost in %0d of %0d collisions after a same-bank request (first: %s)",
+                     total_in, total_out, losing, cases, first_losing));
+
+    // flows at random, first inside the collisions that must cost nothing, then over the whole choice
+    random_slots(1'b1, collisions, lost_in, lost_out);
+    if (lost_in + lost_out > 0)
+      miss($sformatf("bank_slots random: %0d input and %0d output cycles lost with no collision of four ports and no bank asked by two or more ports in two slots running",
+                     lost_in, lost_out));
+    random_slots(1'b0, collisions, lost_in, lost_out);
+    if (lost_out > collisions[4] || lost_in > collisions[4])
+      miss($sformatf("bank_slots random: %0d input and %0d output cycles lost against %0d collisions of four ports",
+                     lost_in, lost_out, collisions[4]));
+  endtask
+
+  // ports on one bank, one-segment packets back to back or 64-byte packets at line rate
+  task automatic shares_once(bit [3:0] ports, int b, bit line_rate, output bit fair);
+    int base [PORTS];
+    int count [PORTS];
+    int total = 0;
+    int n = $countones(ports);
+    int bound = SHARE_WAIT_PER_PORT * n;
+    real even;
+    string counts = "";
+    string waits = "";
+    fair = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      base[p] = in_firsts[p];
+    if (line_rate) begin
+      longint start = cycle + 20;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int i = 0; i < LINE_PACKETS; i++)
+            add_packet(p, flow_of(p, b + 4 * (i % 4)), 2, 0, start + longint'(LINE_CYCLES * i), 32);
+      open_window(start, LINE_PACKETS * LINE_CYCLES);
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_port[p] = ports[p];
+        traffic_flows[p].delete();
+        for (int j = 0; j < 4; j++)
+          traffic_flows[p].push_back(flow_of(p, b + 4 * j));
+      end
+      traffic_min = 1;
+      traffic_max = 1;
+      traffic_idle = 0;
+      traffic_bytes = 0;
+      start_traffic();
+      wait_cycles(100);
+      for (int p = 0; p < PORTS; p++)
+        base[p] = in_firsts[p];
+      open_window(cycle, SHARE_WINDOW);
+    end
+    wait_window();
+    for (int p = 0; p < PORTS; p++) begin
+      count[p] = in_firsts[p] - base[p];
+      total += count[p];
+    end
+    if (!line_rate) begin
+      stop_traffic();
+      for (int p = 0; p < PORTS; p++)
+        traffic_port[p] = 1'b1;
+    end
+    wait_quiet(line_rate ? 8000 : 2000, test_name);
+
+    even = real'(total) / real'(n);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        counts = {counts, $sformatf(" %0d", count[p])};
+        waits = {waits, $sformatf(" %0d", first_wait_worst[p])};
+        if (100 * count[p] < SHARE_PERCENT * total / n || first_wait_worst[p] > bound)
+          fair = 1'b0;
+      end
+    $display("bank_shares ports %s on bank %0d%s: packets%s in %0d cycles, even share %0.1f, worst first-segment wait%s (bound %0d)",
+             port_list(ports), b, line_rate ? " at line rate" : "", counts, window_to - window_from, even, waits,
+             bound);
+    if (!fair) begin
+      int fewest = total;
+      int longest = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p]) begin
+          if (count[p] < fewest)
+            fewest = count[p];
+          if (first_wait_worst[p] > longest)
+            longest = first_wait_worst[p];
+        end
+      miss($sformatf("bank_shares ports %s on bank %0d%s: fewest packets %0d against an even share of %0.1f (at least %0d%%), longest first-segment wait %0d cycles against %0d",
+                     port_list(ports), b, line_rate ? " at line rate" : "", fewest, even, SHARE_PERCENT, longest,
+                     bound));
+    end
+  endtask
+
+  task automatic run_bank_shares();
+    bit fair;
+    int cases = 0;
+    int unfair = 0;
+    watchdog_cycles = cycle + 80000;
+    power_up();
+    wait_ready();
+
+    for (int count = 4; count >= 2; count--)
+      for (int ports = 1; ports < 16; ports++) begin
+        if ($countones(4'(ports)) != count)
+          continue;
+        shares_once(4'(ports), cases % 4, 1'b0, fair);
+        cases++;
+        if (!fair)
+          unfair++;
+      end
+    shares_once(4'b1111, 0, 1'b1, fair);
+    cases++;
+    if (!fair)
+      unfair++;
+    $display("bank_shares: %0d of %0d port sets on one bank below %0d%% of an even share or over the wait bound",
+             unfair, cases, SHARE_PERCENT);
+  endtask
+
+  // a table read timed from reg_req rising to reg_ack seen high, in clk cycles
+  task automatic timed_read(input bit [15:0] addr, input longint give_up, output longint waited);
+    start_access(1'b0, addr, 32'h0);
+    while (reg_ack !== 1'b1 && cycle < req_cycle + give_up)
+      reg_edge();
+    waited = reg_ack === 1'b1 ? cycle - req_cycle : -1;
+  endtask
+
+  task automatic end_read(output bit [31:0] data, output longint waited);
+    int edges = 0;
+    while (reg_ack !== 1'b1 && edges < REG_TIMEOUT) begin
+      reg_edge();
+      edges++;
+    end
+    waited = cycle - req_cycle;
+    data = reg_ack === 1'b1 ? reg_rdata : 'x;
+    if (reg_ack !== 1'b1)
+      miss($sformatf("no acknowledge of the read of %h after %0d cycles", reg_addr, waited));
+    reg_req = 1'b0;
+    edges = 0;
+    do begin
+      reg_edge();
+      edges++;
+    end while (reg_ack !== 1'b0 && edges < REG_TIMEOUT);
+    if (reg_ack !== 1'b0)
+      miss($sformatf("reg_ack stays high after the access to %h", reg_addr));
+  endtask
+
+  // one table read while the ports in `ports` keep bank b busy
+  task automatic wait_once(bit [3:0] ports, int b, bit state, bit line_rate, output longint waited);
+    int flow = state ? flow_of(1, 32 + b) : flow_of(0, 32 + b);
+    bit [15:0] addr = state ? state_addr(flow, 0) : profile_addr(flow, 0);
+    bit [31:0] expected = state ? tables.state[flow][31:0] : tables.profile[flow][31:0];
+    bit [31:0] data;
+    longint give_up = line_rate ? 8000 : TABLE_WAIT_GIVE_UP;
+    longint total;
+    longint start = cycle + 20;
+    if (line_rate) begin
+      for (int p = 0; p < PORTS; p++) begin
+        start_loose(p);
+        for (int i = 0; i < LINE_PACKETS; i++)
+          add_packet(p, 0, 2, 0, start + longint'(LINE_CYCLES * i), 32);
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_port[p] = ports[p];
+        traffic_flows[p].delete();
+        for (int j = 0; j < 4; j++)
+          traffic_flows[p].push_back(flow_of(p, b + 4 * j));
+      end
+      traffic_min = 1;
+      traffic_max = 1;
+      traffic_idle = 0;
+      traffic_bytes = 0;
+      start_traffic();
+    end
+    while (cycle < start + 200)
+      @(posedge clk);
+
+    timed_read(addr, give_up, waited);
+    if (!line_rate)
+      stop_traffic();
+    end_read(data, total);
+    if (data !== expected)
+      miss($sformatf("%s of flow %0d reads %h, expected %h", state ? "draw state" : "profile", flow, data, expected));
+    wait_quiet(line_rate ? 8000 : 2000, test_name);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_port[p] = 1'b1;
+      mode[p] = EXACT;
+    end
+    if (waited >= 0)
+      $display("table_wait %s read of flow %0d, ports %s on bank %0d%s: acknowledged after %0d cycles",
+               state ? "draw-state" : "profile", flow, port_list(ports), b, line_rate ? " at line rate" : "", waited);
+    else
+      $display("table_wait %s read of flow %0d, ports %s on bank %0d%s: no acknowledge in %0d cycles, %0d cycles once the ports stopped",
+               state ? "draw-state" : "profile", flow, port_list(ports), b, line_rate ? " at line rate" : "", give_up,
+               total);
+  endtask
+
+  task automatic run_table_wait();
+    longint waited;
+    longint idle [2];
+    longint worst = 0;
+    int accesses = 0;
+    int late = 0;
+    int unanswered = 0;
+    int bound;
+    watchdog_cycles = cycle + 120000;
+    power_up();
+    wait_ready();
+    for (int b = 0; b < 4; b++)
+      write_profile(flow_of(0, 32 + b), {8'hA5, 8'd9, 8'd3, 8'h40, 16'(16'h1357 + b), 16'h2468});
+
+    // the same reads with the bank idle
+    for (int state = 0; state < 2; state++) begin
+      bit [31:0] data;
+      wait_cycles(200);
+      timed_read(state ? state_addr(flow_of(1, 32), 0) : profile_addr(flow_of(0, 32), 0), TABLE_WAIT_GIVE_UP,
+                 idle[state]);
+      end_read(data, waited);
+    end
+    // A grant up to BANK_WAIT cycles late moves the acknowledge by as many reg_clk edges as fit in that time.
+    bound = int'(idle[0] > idle[1] ? idle[0] : idle[1])
+            + int'($ceil($ceil(real'(BANK_WAIT) * period_ns / 10.0) * 10.0 / period_ns));
+    $display("table_wait idle bank: profile read acknowledged after %0d cycles, draw-state read after %0d, bound %0d",
+             idle[0], idle[1], bound);
+
+    for (int ports = 1; ports < 16; ports++)
+      for (int state = 0; state < 2; state++) begin
+        wait_once(4'(ports), ports % 4, state[0], 1'b0, waited);
+        accesses++;
+        if (waited < 0 || waited > bound)
+          late++;
+        if (waited < 0)
+          unanswered++;
+        else if (waited > worst)
+          worst = waited;
+      end
+    for (int state = 0; state < 2; state++) begin
+      wait_once(4'b1111, 0, state[0], 1'b1, waited);
+      accesses++;
+      if (waited < 0 || waited > bound)
+        late++;
+      if (waited < 0)
+        unanswered++;
+      else if (waited > worst)
+        worst = waited;
+    end
+    $display("table_wait: %0d table reads on a busy bank, %0d over %0d cycles, %0d of them unanswered while the ports ran, worst answered wait %0d cycles",
+             accesses, late, bound, unanswered, worst);
+    if (late > 0)
+      miss($sformatf("table_wait: %0d of %0d table reads on a busy bank not acknowledged within %0d cycles", late,
+                     accesses, bound));
+  endtask
+
   initial begin
     int model_misses;
     for (int p = 0; p < PORTS; p++) begin
@@ -2375,7 +2867,8 @@ module kapiti_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      // the sign-off runs at most 12 bench runs, so the collisions follow the throughput run
+      // the sign-off runs at most 12 bench runs, so the collisions follow the throughput run and the bank
+      // tests follow the decision, latency and modes runs
       "throughput": begin
         run_throughput();
         assert_core_reset();
@@ -2383,20 +2876,35 @@ module kapiti_tb;
       end
       "collide": run_collide(1'b0);
       "collide4": run_collide(1'b1);
-      "decisions": run_decisions();
-      "latency": run_latency();
+      "decisions": begin
+        run_decisions();
+        assert_core_reset();
+        run_bank_slots();
+      end
+      "latency": begin
+        run_latency();
+        assert_core_reset();
+        run_bank_shares();
+      end
       "workload": run_workload();
       "resets": run_resets();
       "order": run_order();
       "review": run_review();
       "tables": run_tables();
-      "modes": run_modes();
+      "modes": begin
+        run_modes();
+        assert_core_reset();
+        run_table_wait();
+      end
       // the BIST run also sweeps the phase of mbist_en, for the same limit of 12 runs
       "mbist": begin
         run_mbist();
         run_mbist_phase();
       end
       "mbist_phase": run_mbist_phase();
+      "bank_slots": run_bank_slots();
+      "bank_shares": run_bank_shares();
+      "table_wait": run_table_wait();
       default: miss($sformatf("no test named %s", test_name));
     endcase
     finish_run();
