@@ -23,7 +23,7 @@ SLVT_LIMIT_PCT := 32
 HOLD_BUFFER_LIMIT_PCT := 10
 EDGE_LIMIT_PS := 300
 
-.PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func \
+.PHONY: own-checks check-slvt check-hold-buffers check-flat-timing check-shift-edges check-ir check-ir-shift check-ir-func bump-sources \
   own-checks-fail check-slvt-fails check-hold-buffers-fails check-flat-timing-fails check-shift-edges-fails check-ir-fails \
   check-ir-bumps-fails check-ir-pins-fails check-pin-order check-handoff check-pin-order-fails check-handoff-fails \
   check-scan-inputs check-scan-inputs-fails check-spares check-spares-fails check-revision-ties check-revision-ties-fails \
@@ -65,8 +65,13 @@ check-shift-edges:
 # each copy's power on one node instead, as the check did up to release 1.2.
 PARTITION_CURRENT ?= pins
 SUPPLY_V ?= 0.7
+# The top's bumps stand on every M9 strap of a row's rail, in rows 43.745 um
+# apart with the rails alternating, each row on an M8 strap of its rail:
+# neighbours in a row stand 50 um apart and those in the next row 50.4 um.
 BUMP_PITCH_UM ?= 50
 BUMP_SIZE_UM ?= 16
+BUMP_ROWS_VDD ?= 19.83 107.32
+BUMP_ROWS_VSS ?= 63.575 151.065
 FUNC_ACTIVITY ?= $(SIM_ACTIVITY)
 FUNC_ESTIMATE ?= 0.2
 FUNC_SCOPE_kapiti_port ?= kapiti_tb/dut/u_port0
@@ -89,6 +94,7 @@ own_ir_env = LEVEL=$(1) WORKLOAD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(call le
   PORT_LEF=$(own_port)/kapiti_port.lef PORT_LIB=$(own_port)/kapiti_port_TT.lib PORT_POWER=$(own_ir_out)/kapiti_port.$(2).power \
   PARTITION_CURRENT=$(PARTITION_CURRENT) PORT_CURRENT=$(own_ir_out)/kapiti_port.$(2).pins.csv \
   BUMP_PITCH_UM=$(BUMP_PITCH_UM) BUMP_SIZE_UM=$(BUMP_SIZE_UM) \
+  BUMP_ROWS_VDD='$(BUMP_ROWS_VDD)' BUMP_ROWS_VSS='$(BUMP_ROWS_VSS)' \
   $(if $(filter func,$(2)),$(if $(FUNC_ACTIVITY),ACTIVITY_FILE=$(FUNC_ACTIVITY) ACTIVITY_SCOPE=$(FUNC_SCOPE_$(1))))
 own_ir_unverified = $(if $(and $(filter func,$(1)),$(if $(FUNC_ACTIVITY),,x)),\
   --unverified "no workload activity file (every flop at $(FUNC_ESTIMATE) toggles a cycle)")
@@ -112,6 +118,11 @@ check-ir-shift check-ir-func: check-ir-%:
 	$(call own_ir_level,kapiti_port,$*) || status=1; \
 	$(call own_ir_level,kapiti_rde,$*) || status=1; \
 	exit $$status
+
+# the sign-off's feed points under the bumps, from the top's grid
+bump-sources: $(own_rde)/pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(own_rde)/pdn.def --pitch $(BUMP_PITCH_UM) --size $(BUMP_SIZE_UM) \
+	  --rows VDD='$(BUMP_ROWS_VDD)' --rows VSS='$(BUMP_ROWS_VSS)' --toml signoff/kapiti_rde.toml
 
 # hand-off: the top's pin order against the floorplan's pins, and every file of the contents list
 HANDOFF ?= $(LAYOUT_BUILD)/handoff
@@ -197,12 +208,19 @@ check-ir-fails:
 	cat $(own_bad)/ir/check.log
 	grep '^FAIL ir-drop kapiti_port shift: worst' $(own_bad)/ir/check.log
 
-# the top with bumps 30 um apart, which its M9 and M8 straps don't fit
+# The top with each VSS row moved next to a VDD row, which puts bumps of the
+# two rails 25.2 um apart on neighbouring straps as the former map did, then
+# with a VSS row on a VDD strap.
 check-ir-bumps-fails:
 	@rm -rf $(own_bad)/bumps; mkdir -p $(own_bad)/bumps
-	! env $(call own_ir_env,kapiti_rde,shift) BUMP_PITCH_UM=30 OUT=$(own_bad)/bumps timeout $(SESSION_SECONDS) $(OPENROAD) \
-	  scripts/check_ir.tcl > $(own_bad)/bumps/check.log 2>&1
-	grep '^FAIL ir-drop kapiti_rde shift: VDD straps on M[89] under bumps stand' $(own_bad)/bumps/check.log
+	! env $(call own_ir_env,kapiti_rde,shift) BUMP_ROWS_VSS='23.195 110.685' OUT=$(own_bad)/bumps \
+	  timeout $(SESSION_SECONDS) $(OPENROAD) scripts/check_ir.tcl > $(own_bad)/bumps/dense.log 2>&1
+	grep '^FAIL ir-drop kapiti_rde shift: VDD bump at (.*) and VSS bump at (.*) um stand 25.23 um apart, not 50$$' \
+	  $(own_bad)/bumps/dense.log
+	! env $(call own_ir_env,kapiti_rde,shift) BUMP_ROWS_VSS='60.21 151.065' OUT=$(own_bad)/bumps \
+	  timeout $(SESSION_SECONDS) $(OPENROAD) scripts/check_ir.tcl > $(own_bad)/bumps/off-strap.log 2>&1
+	grep '^FAIL ir-drop kapiti_rde shift: VSS bump row at y = 60.21 um lies on no VSS M8 strap$$' \
+	  $(own_bad)/bumps/off-strap.log
 
 # the top in shift without the partition's pin map, then with one VDD stretch
 # of the map drawing 1 mW more

@@ -361,20 +361,44 @@ M1, M2   0.018       rows        both, along the cell rows
 M5       0.12        2.7         both
 M6       0.288       5.4         both, the partitions' supply pins
 M7       0.544       2.7         top, joined to the partitions' M6 pins
-M8       2.0         12.5        top, horizontal
+M8       2.0         6.73        top, horizontal
 M9       2.0         50          top, vertical, the block's supply pins
 =======  ==========  ==========  ===========================================
 
 The partitions route signals up to M6 and the top up to M7, so M8 and M9 carry
-power only. The grid assumes bumps 50 um apart on each rail, ``VDD`` and
-``VSS`` alternating at 25 um, over the M9 straps and every fourth M8 strap.
-The project's IR check places a 16 um bump at each such crossing, 68 a rail on
-the rail's 17 M9 straps, ``VDD`` at y = 19.83, 69.83, 119.83 and 169.83 um and
-``VSS`` at y = 13.58, 63.58, 113.58 and 163.58 um. The check fails on bumps
-that the straps do not fit (30 um apart), and no other bump map has been
-analysed. Each partition copy draws its current at its own M6 supply pins,
-spread over them after the partition's own current map of the same workload.
-Up to release 1.2 the check put each copy's power on one node at its centre.
+power only. The bumps are 16 um wide and stand in four rows, with the rails
+alternating from row to row. Each row holds one bump on every M9 strap of its
+rail and lies on an M8 strap of that rail. Neighbouring bumps in a row stand
+50 um apart, and those in neighbouring rows, on the adjacent straps of the
+other rail, 50.4 um apart.
+
+=======  =====  ===================  ===============================
+Net      Bumps  Rows, y (um)         Columns, x (um)
+=======  =====  ===================  ===============================
+``VDD``  32     19.83 and 107.32     38.58 to 788.58, 50 um apart
+``VSS``  34     63.575 and 151.065   13.58 to 813.58, 50 um apart
+=======  =====  ===================  ===============================
+
+Every M9 strap runs the height of the block on one rail, so each column of
+bumps belongs to one rail. A square 50 um array with alternating columns would
+need rails 50 um apart and a checkerboard would need the straps cut, and
+neither fits the supply pins, which stay those of release 1.2. The east
+``VDD`` strap (x = 838.58 um) has no bump, since a pad there would reach 5.6 um
+past the east edge of the block, and is fed through M8.
+
+The project's IR check feeds each rail at the M9 nodes under each pad. It fails
+on a map whose nearest two bumps do not stand 50 um apart (a ``VSS`` row moved
+next to a ``VDD`` row, 25.2 um apart) and on a row that lies on no M8 strap of
+its rail. The sign-off takes points 2 um apart along the M9 strap under each
+pad as its sources, which ``make bump-sources`` writes from the same map and
+the top's grid. Each partition copy draws its current at its own M6 supply
+pins, spread over them after the partition's own current map of the same
+workload. Up to release 1.2 the check put each copy's power on one node at its
+centre.
+
+Around the SRAMs the top's core straps stop 1.5 um from the macro, inside its
+2 um placement halo, so that the rails just outside the halo keep their vias
+up to M5.
 
 Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%

@@ -81,24 +81,36 @@ set picture_width 4000
 set corridor_patterns {u_corridor_p0* u_corridor_p3*}
 
 # power grid
-# Bumps stand 50 um apart on each rail, VDD and VSS alternating every 25 um,
-# over M9 straps (vertical) and M8 straps (horizontal) of the same pitch.
-# With 1.6 um straps and M7 every 10.8 um, the first whole sign-off read 2.1%
-# of drop, 1.7% of it between the straps and the partitions' M6 pins: each
-# M9 and M8 crossing fed about 6 mA of a partition. M8 and M9 are now 2 um
-# wide (the widest they take), M8 stands every 12.5 um and M7 every 2.7 um
-# (0.544 um, its widest). M9 stays at the bump pitch. M7 carries little
-# signal wiring here. In continuous shift the drop fell from 3.0% to 1.6%
-# with M8 at 25 um and M7 at 5.4 um, and to 1.2% with these.
+# The M9 straps (vertical) are the block's supply pins, 2 um wide, with VDD and
+# VSS alternating every 25 um. The bumps stand in four rows about 43.75 um
+# apart, with the rails alternating from row to row and one bump on every M9
+# strap of the row's rail, except where a pad would reach past the die's
+# edge (the east VDD strap), so that neighbours in a row stand 50 um apart and
+# neighbours in the next row 50.4 um. Each row lies on an M8 strap of its rail
+# (BUMP_ROWS_VDD and BUMP_ROWS_VSS in own_checks.mk). With M8 every 12.5 um a
+# pad met one M8 strap of its rail, and the top read 2.7% of drop at an
+# estimated 297 mW. At 6.73 um, with the rows 6.5 pitches apart and two or
+# three straps under each pad, it read 2.3%, and 1.5% with the SRAM rails
+# below mended. M8 and M9 are 2 um wide, the widest they take. The first whole
+# sign-off read 2.1% with 1.6 um straps and M7 every 10.8 um, 1.7% of it
+# between the straps and the partitions' M6 pins, so M7 stands every 2.7 um at
+# 0.544 um, its widest.
 set pdn_pin_layer M9
 set pdn_m5_pitch 2.7
 set pdn_m6_pitch 5.4
 set pdn_m7_pitch 2.7
-set pdn_m8_pitch 12.5
+set pdn_m8_pitch 6.73
 set pdn_upper_width 2.0
 set bump_pitch 50.0
 set bump_offset_x 12.5
-set bump_offset_y 12.5
+set bump_offset_y 1.925
+# The SRAM grid keeps the core straps 1.5 um from the SRAMs, inside their 2 um
+# placement halo. At 2 um the M5 straps stopped 5 nm short of the vias to the
+# rails just outside the halo and pdngen dropped those vias, which left the
+# VDD rail below the profile RAMs and the VSS rail above the state RAMs
+# without a via up over 43 um. That rail held the top's worst drop, 2.7%
+# against 2.1% with its vias.
+set sram_grid_halo 1.5
 
 # scan
 set scan_chains 8

@@ -36,8 +36,9 @@ if {$level eq "kapiti_rde"} {
 }
 
 # srams
+set sram_halo [expr {[info exists sram_grid_halo] ? $sram_grid_halo : $macro_halo}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 # an offset of 1 um keeps every strap pair inside the SRAM's 16.72 um rails
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_m5_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

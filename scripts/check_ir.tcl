@@ -39,6 +39,117 @@ if {$level eq "kapiti_rde"} {
   read_lef [input_file [required PORT_LEF]]
 }
 read_def $def
+
+# bumps
+# A partition is fed at its M6 pins. The top is fed by a bump on each of a
+# rail's M9 straps in each of the rail's rows (BUMP_ROWS_VDD and BUMP_ROWS_VSS,
+# y in um), and each row must lie on an M8 strap of its rail. The nearest two
+# bumps, whatever their nets, must stand the bump pitch apart. The map is
+# checked ahead of the power analysis, so that a bad map fails at once.
+proc strap_lines {net_name layer_name} {
+  set lines {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      if {[$box getDX] < [$box getDY]} {
+        lappend lines [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box getDX] / 2}]]
+      } else {
+        lappend lines [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {[$box getDY] / 2}]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $lines]
+}
+
+set sources [dict create VDD {} VSS {}]
+if {$level eq "kapiti_rde"} {
+  set pitch [required BUMP_PITCH_UM]
+  set size [required BUMP_SIZE_UM]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set sites {}
+  foreach net {VDD VSS} {
+    set columns [lmap line [strap_lines $net M9] {lindex $line 0}]
+    set straps [strap_lines $net M8]
+    set rows [required BUMP_ROWS_$net]
+    if {[llength $columns] < 2} {
+      puts "FAIL $check $level $workload: $net has [llength $columns] M9 straps"
+      exit 1
+    }
+    foreach row $rows {
+      if {![string is double -strict $row]} {
+        puts "FAIL $check $level $workload: $net bump row $row is not a number"
+        exit 1
+      }
+      set y [expr {round($row * $units)}]
+      set covered 0
+      foreach strap $straps {
+        lassign $strap centre half
+        if {abs($y - $centre) <= $half} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        puts "FAIL $check $level $workload: $net bump row at y = $row um lies on no $net M8 strap"
+        exit 1
+      }
+      foreach x $columns {
+        lappend sites [list $net $x $y]
+      }
+    }
+  }
+
+  # no bump where its pad would reach past the die's edge
+  set die [[ord::get_db_block] getDieArea]
+  set reach [expr {round($size * $units / 2.0)}]
+  set kept {}
+  foreach site $sites {
+    lassign $site net x y
+    if {$x - $reach >= [$die xMin] && $x + $reach <= [$die xMax] && $y - $reach >= [$die yMin] && $y + $reach <= [$die yMax]} {
+      lappend kept $site
+    } else {
+      puts [format "bump %s at (%.2f, %.2f) um left out: its pad would reach past the die's edge" $net \
+        [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    }
+  }
+  set sites $kept
+
+  set nearest {}
+  for {set i 0} {$i < [llength $sites]} {incr i} {
+    lassign [lindex $sites $i] net_a xa ya
+    for {set j [expr {$i + 1}]} {$j < [llength $sites]} {incr j} {
+      lassign [lindex $sites $j] net_b xb yb
+      set distance [expr {hypot($xa - $xb, $ya - $yb) / double($units)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [lindex $sites $i] [lindex $sites $j]]
+      }
+    }
+  }
+  lassign $nearest distance a b
+  if {abs($distance - $pitch) > 0.01} {
+    puts [format "FAIL %s %s %s: %s bump at (%.2f, %.2f) and %s bump at (%.2f, %.2f) um stand %.2f um apart, not %s" \
+      $check $level $workload [lindex $a 0] [expr {[lindex $a 1] / double($units)}] [expr {[lindex $a 2] / double($units)}] \
+      [lindex $b 0] [expr {[lindex $b 1] / double($units)}] [expr {[lindex $b 2] / double($units)}] $distance $pitch]
+    exit 1
+  }
+
+  foreach {net voltage} [list VDD $supply VSS 0] {
+    set file [open $out/$level.$net.vsrc w]
+    set count 0
+    foreach site $sites {
+      lassign $site site_net x y
+      if {$site_net eq $net} {
+        puts $file [format "%.3f,%.3f,%.3f,%s" [expr {$x / double($units)}] [expr {$y / double($units)}] $size $voltage]
+        incr count
+      }
+    }
+    close $file
+    dict set sources $net [list -vsrc $out/$level.$net.vsrc]
+    puts "sources $level $net: $count bumps at $pitch um pitch, $size um wide"
+  }
+}
 foreach vt {RVT LVT SLVT} {
   foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
                   OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
@@ -401,75 +512,6 @@ if {$level eq "kapiti_rde" && $partition_current eq "pins"} {
     puts [format "current %s %s: %s placed %s, %s, partition %.4f mW" $level $workload $name $orient \
       [join $drawn ", "] $partition_mw]
   }
-}
-
-# sources
-# A partition is fed at its M6 pins. The top is fed by bumps, one at each
-# crossing of a rail's M9 and M8 straps, which stand a bump pitch apart.
-proc strap_centres {net_name layer_name} {
-  set centres {}
-  set net [[ord::get_db_block] findNet $net_name]
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-        continue
-      }
-      set width [expr {[$box getDX] < [$box getDY] ? "x" : "y"}]
-      if {$width eq "x"} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
-      } else {
-        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
-  }
-  return [lsort -integer -unique $centres]
-}
-
-set sources {}
-if {$level eq "kapiti_rde"} {
-  set pitch [required BUMP_PITCH_UM]
-  set size [required BUMP_SIZE_UM]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach {net voltage} [list VDD $supply VSS 0] {
-    set columns [strap_centres $net M9]
-    set rows [strap_centres $net M8]
-    # M8 may stand a whole fraction of the bump pitch apart: the bumps sit on
-    # every such strap from the first.
-    if {[llength $rows] >= 2} {
-      set step [expr {round($pitch * $units / double([lindex $rows 1] - [lindex $rows 0]))}]
-      if {$step >= 1} {
-        set kept {}
-        for {set index 0} {$index < [llength $rows]} {incr index $step} {
-          lappend kept [lindex $rows $index]
-        }
-        set rows $kept
-      }
-    }
-    foreach centres [list $columns $rows] layer {M9 M8} {
-      if {[llength $centres] < 2} {
-        puts "FAIL $check $level $workload: $net has [llength $centres] $layer straps under bumps"
-        exit 1
-      }
-      foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
-        if {abs(($b - $a) / double($units) - $pitch) > 0.01} {
-          puts "FAIL $check $level $workload: $net straps on $layer under bumps stand [expr {($b - $a) / double($units)}] um apart, not $pitch"
-          exit 1
-        }
-      }
-    }
-    set file [open $out/$level.$net.vsrc w]
-    foreach x $columns {
-      foreach y $rows {
-        puts $file [format "%.3f,%.3f,%.3f,%s" [expr {$x / double($units)}] [expr {$y / double($units)}] $size $voltage]
-      }
-    }
-    close $file
-    dict set sources $net [list -vsrc $out/$level.$net.vsrc]
-    puts "sources $level $net: [expr {[llength $columns] * [llength $rows]}] bumps at $pitch um pitch, $size um wide"
-  }
-} else {
-  dict set sources VDD {}
-  dict set sources VSS {}
 }
 
 # static drop of each rail

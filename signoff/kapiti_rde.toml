@@ -151,3 +151,75 @@ macro_mw.fakeram_256x64 = 3.40
 workload = "test=workload,period_ns=1.0"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+# bump feed points, written by scripts/bump_sources.py (make bump-sources) from the top's grid:
+# 16 um pads, points 2 um apart along the M9 strap under each
+sources.VDD = [
+  ["M9", 38.580, 11.830], ["M9", 38.580, 13.830], ["M9", 38.580, 15.830], ["M9", 38.580, 17.830], ["M9", 38.580, 19.830], ["M9", 38.580, 21.830], ["M9", 38.580, 23.830], ["M9", 38.580, 25.830], ["M9", 38.580, 27.830],
+  ["M9", 88.580, 11.830], ["M9", 88.580, 13.830], ["M9", 88.580, 15.830], ["M9", 88.580, 17.830], ["M9", 88.580, 19.830], ["M9", 88.580, 21.830], ["M9", 88.580, 23.830], ["M9", 88.580, 25.830], ["M9", 88.580, 27.830],
+  ["M9", 138.580, 11.830], ["M9", 138.580, 13.830], ["M9", 138.580, 15.830], ["M9", 138.580, 17.830], ["M9", 138.580, 19.830], ["M9", 138.580, 21.830], ["M9", 138.580, 23.830], ["M9", 138.580, 25.830], ["M9", 138.580, 27.830],
+  ["M9", 188.580, 11.830], ["M9", 188.580, 13.830], ["M9", 188.580, 15.830], ["M9", 188.580, 17.830], ["M9", 188.580, 19.830], ["M9", 188.580, 21.830], ["M9", 188.580, 23.830], ["M9", 188.580, 25.830], ["M9", 188.580, 27.830],
+  ["M9", 238.580, 11.830], ["M9", 238.580, 13.830], ["M9", 238.580, 15.830], ["M9", 238.580, 17.830], ["M9", 238.580, 19.830], ["M9", 238.580, 21.830], ["M9", 238.580, 23.830], ["M9", 238.580, 25.830], ["M9", 238.580, 27.830],
+  ["M9", 288.580, 11.830], ["M9", 288.580, 13.830], ["M9", 288.580, 15.830], ["M9", 288.580, 17.830], ["M9", 288.580, 19.830], ["M9", 288.580, 21.830], ["M9", 288.580, 23.830], ["M9", 288.580, 25.830], ["M9", 288.580, 27.830],
+  ["M9", 338.580, 11.830], ["M9", 338.580, 13.830], ["M9", 338.580, 15.830], ["M9", 338.580, 17.830], ["M9", 338.580, 19.830], ["M9", 338.580, 21.830], ["M9", 338.580, 23.830], ["M9", 338.580, 25.830], ["M9", 338.580, 27.830],
+  ["M9", 388.580, 11.830], ["M9", 388.580, 13.830], ["M9", 388.580, 15.830], ["M9", 388.580, 17.830], ["M9", 388.580, 19.830], ["M9", 388.580, 21.830], ["M9", 388.580, 23.830], ["M9", 388.580, 25.830], ["M9", 388.580, 27.830],
+  ["M9", 438.580, 11.830], ["M9", 438.580, 13.830], ["M9", 438.580, 15.830], ["M9", 438.580, 17.830], ["M9", 438.580, 19.830], ["M9", 438.580, 21.830], ["M9", 438.580, 23.830], ["M9", 438.580, 25.830], ["M9", 438.580, 27.830],
+  ["M9", 488.580, 11.830], ["M9", 488.580, 13.830], ["M9", 488.580, 15.830], ["M9", 488.580, 17.830], ["M9", 488.580, 19.830], ["M9", 488.580, 21.830], ["M9", 488.580, 23.830], ["M9", 488.580, 25.830], ["M9", 488.580, 27.830],
+  ["M9", 538.580, 11.830], ["M9", 538.580, 13.830], ["M9", 538.580, 15.830], ["M9", 538.580, 17.830], ["M9", 538.580, 19.830], ["M9", 538.580, 21.830], ["M9", 538.580, 23.830], ["M9", 538.580, 25.830], ["M9", 538.580, 27.830],
+  ["M9", 588.580, 11.830], ["M9", 588.580, 13.830], ["M9", 588.580, 15.830], ["M9", 588.580, 17.830], ["M9", 588.580, 19.830], ["M9", 588.580, 21.830], ["M9", 588.580, 23.830], ["M9", 588.580, 25.830], ["M9", 588.580, 27.830],
+  ["M9", 638.580, 11.830], ["M9", 638.580, 13.830], ["M9", 638.580, 15.830], ["M9", 638.580, 17.830], ["M9", 638.580, 19.830], ["M9", 638.580, 21.830], ["M9", 638.580, 23.830], ["M9", 638.580, 25.830], ["M9", 638.580, 27.830],
+  ["M9", 688.580, 11.830], ["M9", 688.580, 13.830], ["M9", 688.580, 15.830], ["M9", 688.580, 17.830], ["M9", 688.580, 19.830], ["M9", 688.580, 21.830], ["M9", 688.580, 23.830], ["M9", 688.580, 25.830], ["M9", 688.580, 27.830],
+  ["M9", 738.580, 11.830], ["M9", 738.580, 13.830], ["M9", 738.580, 15.830], ["M9", 738.580, 17.830], ["M9", 738.580, 19.830], ["M9", 738.580, 21.830], ["M9", 738.580, 23.830], ["M9", 738.580, 25.830], ["M9", 738.580, 27.830],
+  ["M9", 788.580, 11.830], ["M9", 788.580, 13.830], ["M9", 788.580, 15.830], ["M9", 788.580, 17.830], ["M9", 788.580, 19.830], ["M9", 788.580, 21.830], ["M9", 788.580, 23.830], ["M9", 788.580, 25.830], ["M9", 788.580, 27.830],
+  ["M9", 38.580, 99.320], ["M9", 38.580, 101.320], ["M9", 38.580, 103.320], ["M9", 38.580, 105.320], ["M9", 38.580, 107.320], ["M9", 38.580, 109.320], ["M9", 38.580, 111.320], ["M9", 38.580, 113.320], ["M9", 38.580, 115.320],
+  ["M9", 88.580, 99.320], ["M9", 88.580, 101.320], ["M9", 88.580, 103.320], ["M9", 88.580, 105.320], ["M9", 88.580, 107.320], ["M9", 88.580, 109.320], ["M9", 88.580, 111.320], ["M9", 88.580, 113.320], ["M9", 88.580, 115.320],
+  ["M9", 138.580, 99.320], ["M9", 138.580, 101.320], ["M9", 138.580, 103.320], ["M9", 138.580, 105.320], ["M9", 138.580, 107.320], ["M9", 138.580, 109.320], ["M9", 138.580, 111.320], ["M9", 138.580, 113.320], ["M9", 138.580, 115.320],
+  ["M9", 188.580, 99.320], ["M9", 188.580, 101.320], ["M9", 188.580, 103.320], ["M9", 188.580, 105.320], ["M9", 188.580, 107.320], ["M9", 188.580, 109.320], ["M9", 188.580, 111.320], ["M9", 188.580, 113.320], ["M9", 188.580, 115.320],
+  ["M9", 238.580, 99.320], ["M9", 238.580, 101.320], ["M9", 238.580, 103.320], ["M9", 238.580, 105.320], ["M9", 238.580, 107.320], ["M9", 238.580, 109.320], ["M9", 238.580, 111.320], ["M9", 238.580, 113.320], ["M9", 238.580, 115.320],
+  ["M9", 288.580, 99.320], ["M9", 288.580, 101.320], ["M9", 288.580, 103.320], ["M9", 288.580, 105.320], ["M9", 288.580, 107.320], ["M9", 288.580, 109.320], ["M9", 288.580, 111.320], ["M9", 288.580, 113.320], ["M9", 288.580, 115.320],
+  ["M9", 338.580, 99.320], ["M9", 338.580, 101.320], ["M9", 338.580, 103.320], ["M9", 338.580, 105.320], ["M9", 338.580, 107.320], ["M9", 338.580, 109.320], ["M9", 338.580, 111.320], ["M9", 338.580, 113.320], ["M9", 338.580, 115.320],
+  ["M9", 388.580, 99.320], ["M9", 388.580, 101.320], ["M9", 388.580, 103.320], ["M9", 388.580, 105.320], ["M9", 388.580, 107.320], ["M9", 388.580, 109.320], ["M9", 388.580, 111.320], ["M9", 388.580, 113.320], ["M9", 388.580, 115.320],
+  ["M9", 438.580, 99.320], ["M9", 438.580, 101.320], ["M9", 438.580, 103.320], ["M9", 438.580, 105.320], ["M9", 438.580, 107.320], ["M9", 438.580, 109.320], ["M9", 438.580, 111.320], ["M9", 438.580, 113.320], ["M9", 438.580, 115.320],
+  ["M9", 488.580, 99.320], ["M9", 488.580, 101.320], ["M9", 488.580, 103.320], ["M9", 488.580, 105.320], ["M9", 488.580, 107.320], ["M9", 488.580, 109.320], ["M9", 488.580, 111.320], ["M9", 488.580, 113.320], ["M9", 488.580, 115.320],
+  ["M9", 538.580, 99.320], ["M9", 538.580, 101.320], ["M9", 538.580, 103.320], ["M9", 538.580, 105.320], ["M9", 538.580, 107.320], ["M9", 538.580, 109.320], ["M9", 538.580, 111.320], ["M9", 538.580, 113.320], ["M9", 538.580, 115.320],
+  ["M9", 588.580, 99.320], ["M9", 588.580, 101.320], ["M9", 588.580, 103.320], ["M9", 588.580, 105.320], ["M9", 588.580, 107.320], ["M9", 588.580, 109.320], ["M9", 588.580, 111.320], ["M9", 588.580, 113.320], ["M9", 588.580, 115.320],
+  ["M9", 638.580, 99.320], ["M9", 638.580, 101.320], ["M9", 638.580, 103.320], ["M9", 638.580, 105.320], ["M9", 638.580, 107.320], ["M9", 638.580, 109.320], ["M9", 638.580, 111.320], ["M9", 638.580, 113.320], ["M9", 638.580, 115.320],
+  ["M9", 688.580, 99.320], ["M9", 688.580, 101.320], ["M9", 688.580, 103.320], ["M9", 688.580, 105.320], ["M9", 688.580, 107.320], ["M9", 688.580, 109.320], ["M9", 688.580, 111.320], ["M9", 688.580, 113.320], ["M9", 688.580, 115.320],
+  ["M9", 738.580, 99.320], ["M9", 738.580, 101.320], ["M9", 738.580, 103.320], ["M9", 738.580, 105.320], ["M9", 738.580, 107.320], ["M9", 738.580, 109.320], ["M9", 738.580, 111.320], ["M9", 738.580, 113.320], ["M9", 738.580, 115.320],
+  ["M9", 788.580, 99.320], ["M9", 788.580, 101.320], ["M9", 788.580, 103.320], ["M9", 788.580, 105.320], ["M9", 788.580, 107.320], ["M9", 788.580, 109.320], ["M9", 788.580, 111.320], ["M9", 788.580, 113.320], ["M9", 788.580, 115.320],
+]
+sources.VSS = [
+  ["M9", 13.580, 55.575], ["M9", 13.580, 57.575], ["M9", 13.580, 59.575], ["M9", 13.580, 61.575], ["M9", 13.580, 63.575], ["M9", 13.580, 65.575], ["M9", 13.580, 67.575], ["M9", 13.580, 69.575], ["M9", 13.580, 71.575],
+  ["M9", 63.580, 55.575], ["M9", 63.580, 57.575], ["M9", 63.580, 59.575], ["M9", 63.580, 61.575], ["M9", 63.580, 63.575], ["M9", 63.580, 65.575], ["M9", 63.580, 67.575], ["M9", 63.580, 69.575], ["M9", 63.580, 71.575],
+  ["M9", 113.580, 55.575], ["M9", 113.580, 57.575], ["M9", 113.580, 59.575], ["M9", 113.580, 61.575], ["M9", 113.580, 63.575], ["M9", 113.580, 65.575], ["M9", 113.580, 67.575], ["M9", 113.580, 69.575], ["M9", 113.580, 71.575],
+  ["M9", 163.580, 55.575], ["M9", 163.580, 57.575], ["M9", 163.580, 59.575], ["M9", 163.580, 61.575], ["M9", 163.580, 63.575], ["M9", 163.580, 65.575], ["M9", 163.580, 67.575], ["M9", 163.580, 69.575], ["M9", 163.580, 71.575],
+  ["M9", 213.580, 55.575], ["M9", 213.580, 57.575], ["M9", 213.580, 59.575], ["M9", 213.580, 61.575], ["M9", 213.580, 63.575], ["M9", 213.580, 65.575], ["M9", 213.580, 67.575], ["M9", 213.580, 69.575], ["M9", 213.580, 71.575],
+  ["M9", 263.580, 55.575], ["M9", 263.580, 57.575], ["M9", 263.580, 59.575], ["M9", 263.580, 61.575], ["M9", 263.580, 63.575], ["M9", 263.580, 65.575], ["M9", 263.580, 67.575], ["M9", 263.580, 69.575], ["M9", 263.580, 71.575],
+  ["M9", 313.580, 55.575], ["M9", 313.580, 57.575], ["M9", 313.580, 59.575], ["M9", 313.580, 61.575], ["M9", 313.580, 63.575], ["M9", 313.580, 65.575], ["M9", 313.580, 67.575], ["M9", 313.580, 69.575], ["M9", 313.580, 71.575],
+  ["M9", 363.580, 55.575], ["M9", 363.580, 57.575], ["M9", 363.580, 59.575], ["M9", 363.580, 61.575], ["M9", 363.580, 63.575], ["M9", 363.580, 65.575], ["M9", 363.580, 67.575], ["M9", 363.580, 69.575], ["M9", 363.580, 71.575],
+  ["M9", 413.580, 55.575], ["M9", 413.580, 57.575], ["M9", 413.580, 59.575], ["M9", 413.580, 61.575], ["M9", 413.580, 63.575], ["M9", 413.580, 65.575], ["M9", 413.580, 67.575], ["M9", 413.580, 69.575], ["M9", 413.580, 71.575],
+  ["M9", 463.580, 55.575], ["M9", 463.580, 57.575], ["M9", 463.580, 59.575], ["M9", 463.580, 61.575], ["M9", 463.580, 63.575], ["M9", 463.580, 65.575], ["M9", 463.580, 67.575], ["M9", 463.580, 69.575], ["M9", 463.580, 71.575],
+  ["M9", 513.580, 55.575], ["M9", 513.580, 57.575], ["M9", 513.580, 59.575], ["M9", 513.580, 61.575], ["M9", 513.580, 63.575], ["M9", 513.580, 65.575], ["M9", 513.580, 67.575], ["M9", 513.580, 69.575], ["M9", 513.580, 71.575],
+  ["M9", 563.580, 55.575], ["M9", 563.580, 57.575], ["M9", 563.580, 59.575], ["M9", 563.580, 61.575], ["M9", 563.580, 63.575], ["M9", 563.580, 65.575], ["M9", 563.580, 67.575], ["M9", 563.580, 69.575], ["M9", 563.580, 71.575],
+  ["M9", 613.580, 55.575], ["M9", 613.580, 57.575], ["M9", 613.580, 59.575], ["M9", 613.580, 61.575], ["M9", 613.580, 63.575], ["M9", 613.580, 65.575], ["M9", 613.580, 67.575], ["M9", 613.580, 69.575], ["M9", 613.580, 71.575],
+  ["M9", 663.580, 55.575], ["M9", 663.580, 57.575], ["M9", 663.580, 59.575], ["M9", 663.580, 61.575], ["M9", 663.580, 63.575], ["M9", 663.580, 65.575], ["M9", 663.580, 67.575], ["M9", 663.580, 69.575], ["M9", 663.580, 71.575],
+  ["M9", 713.580, 55.575], ["M9", 713.580, 57.575], ["M9", 713.580, 59.575], ["M9", 713.580, 61.575], ["M9", 713.580, 63.575], ["M9", 713.580, 65.575], ["M9", 713.580, 67.575], ["M9", 713.580, 69.575], ["M9", 713.580, 71.575],
+  ["M9", 763.580, 55.575], ["M9", 763.580, 57.575], ["M9", 763.580, 59.575], ["M9", 763.580, 61.575], ["M9", 763.580, 63.575], ["M9", 763.580, 65.575], ["M9", 763.580, 67.575], ["M9", 763.580, 69.575], ["M9", 763.580, 71.575],
+  ["M9", 813.580, 55.575], ["M9", 813.580, 57.575], ["M9", 813.580, 59.575], ["M9", 813.580, 61.575], ["M9", 813.580, 63.575], ["M9", 813.580, 65.575], ["M9", 813.580, 67.575], ["M9", 813.580, 69.575], ["M9", 813.580, 71.575],
+  ["M9", 13.580, 143.065], ["M9", 13.580, 145.065], ["M9", 13.580, 147.065], ["M9", 13.580, 149.065], ["M9", 13.580, 151.065], ["M9", 13.580, 153.065], ["M9", 13.580, 155.065], ["M9", 13.580, 157.065], ["M9", 13.580, 159.065],
+  ["M9", 63.580, 143.065], ["M9", 63.580, 145.065], ["M9", 63.580, 147.065], ["M9", 63.580, 149.065], ["M9", 63.580, 151.065], ["M9", 63.580, 153.065], ["M9", 63.580, 155.065], ["M9", 63.580, 157.065], ["M9", 63.580, 159.065],
+  ["M9", 113.580, 143.065], ["M9", 113.580, 145.065], ["M9", 113.580, 147.065], ["M9", 113.580, 149.065], ["M9", 113.580, 151.065], ["M9", 113.580, 153.065], ["M9", 113.580, 155.065], ["M9", 113.580, 157.065], ["M9", 113.580, 159.065],
+  ["M9", 163.580, 143.065], ["M9", 163.580, 145.065], ["M9", 163.580, 147.065], ["M9", 163.580, 149.065], ["M9", 163.580, 151.065], ["M9", 163.580, 153.065], ["M9", 163.580, 155.065], ["M9", 163.580, 157.065], ["M9", 163.580, 159.065],
+  ["M9", 213.580, 143.065], ["M9", 213.580, 145.065], ["M9", 213.580, 147.065], ["M9", 213.580, 149.065], ["M9", 213.580, 151.065], ["M9", 213.580, 153.065], ["M9", 213.580, 155.065], ["M9", 213.580, 157.065], ["M9", 213.580, 159.065],
+  ["M9", 263.580, 143.065], ["M9", 263.580, 145.065], ["M9", 263.580, 147.065], ["M9", 263.580, 149.065], ["M9", 263.580, 151.065], ["M9", 263.580, 153.065], ["M9", 263.580, 155.065], ["M9", 263.580, 157.065], ["M9", 263.580, 159.065],
+  ["M9", 313.580, 143.065], ["M9", 313.580, 145.065], ["M9", 313.580, 147.065], ["M9", 313.580, 149.065], ["M9", 313.580, 151.065], ["M9", 313.580, 153.065], ["M9", 313.580, 155.065], ["M9", 313.580, 157.065], ["M9", 313.580, 159.065],
+  ["M9", 363.580, 143.065], ["M9", 363.580, 145.065], ["M9", 363.580, 147.065], ["M9", 363.580, 149.065], ["M9", 363.580, 151.065], ["M9", 363.580, 153.065], ["M9", 363.580, 155.065], ["M9", 363.580, 157.065], ["M9", 363.580, 159.065],
+  ["M9", 413.580, 143.065], ["M9", 413.580, 145.065], ["M9", 413.580, 147.065], ["M9", 413.580, 149.065], ["M9", 413.580, 151.065], ["M9", 413.580, 153.065], ["M9", 413.580, 155.065], ["M9", 413.580, 157.065], ["M9", 413.580, 159.065],
+  ["M9", 463.580, 143.065], ["M9", 463.580, 145.065], ["M9", 463.580, 147.065], ["M9", 463.580, 149.065], ["M9", 463.580, 151.065], ["M9", 463.580, 153.065], ["M9", 463.580, 155.065], ["M9", 463.580, 157.065], ["M9", 463.580, 159.065],
+  ["M9", 513.580, 143.065], ["M9", 513.580, 145.065], ["M9", 513.580, 147.065], ["M9", 513.580, 149.065], ["M9", 513.580, 151.065], ["M9", 513.580, 153.065], ["M9", 513.580, 155.065], ["M9", 513.580, 157.065], ["M9", 513.580, 159.065],
+  ["M9", 563.580, 143.065], ["M9", 563.580, 145.065], ["M9", 563.580, 147.065], ["M9", 563.580, 149.065], ["M9", 563.580, 151.065], ["M9", 563.580, 153.065], ["M9", 563.580, 155.065], ["M9", 563.580, 157.065], ["M9", 563.580, 159.065],
+  ["M9", 613.580, 143.065], ["M9", 613.580, 145.065], ["M9", 613.580, 147.065], ["M9", 613.580, 149.065], ["M9", 613.580, 151.065], ["M9", 613.580, 153.065], ["M9", 613.580, 155.065], ["M9", 613.580, 157.065], ["M9", 613.580, 159.065],
+  ["M9", 663.580, 143.065], ["M9", 663.580, 145.065], ["M9", 663.580, 147.065], ["M9", 663.580, 149.065], ["M9", 663.580, 151.065], ["M9", 663.580, 153.065], ["M9", 663.580, 155.065], ["M9", 663.580, 157.065], ["M9", 663.580, 159.065],
+  ["M9", 713.580, 143.065], ["M9", 713.580, 145.065], ["M9", 713.580, 147.065], ["M9", 713.580, 149.065], ["M9", 713.580, 151.065], ["M9", 713.580, 153.065], ["M9", 713.580, 155.065], ["M9", 713.580, 157.065], ["M9", 713.580, 159.065],
+  ["M9", 763.580, 143.065], ["M9", 763.580, 145.065], ["M9", 763.580, 147.065], ["M9", 763.580, 149.065], ["M9", 763.580, 151.065], ["M9", 763.580, 153.065], ["M9", 763.580, 155.065], ["M9", 763.580, 157.065], ["M9", 763.580, 159.065],
+  ["M9", 813.580, 143.065], ["M9", 813.580, 145.065], ["M9", 813.580, 147.065], ["M9", 813.580, 149.065], ["M9", 813.580, 151.065], ["M9", 813.580, 153.065], ["M9", 813.580, 155.065], ["M9", 813.580, 157.065], ["M9", 813.580, 159.065],
+]
