@@ -97,8 +97,8 @@ G4     The stream ports' shortfall is on the       high      The baseline splits
        about 1,200 egress flops, ``in_tvalid`` to            duplicated enable decode, the egress start       latency, collision runs and the seed
        546 ingress flops)                                    moved) only where the layout can't meet them     sweep
 G5     SRAM paths were timed on a typical view     high      The typical-view derate is 40% either way        the sign-off's ``sdc`` and ``slack``
-       with 10% derate, while the kit's cells are            (0.60 early, 1.40 late); SRAM figures stay       checks at both levels
-       1.35 to 1.42 times slower at SS than at TT            estimates
+       with 10% derate, while the kit's cells are            (0.60 early, 1.40 late), and 40% late on the     checks at both levels
+       1.35 to 1.42 times slower at SS than at TT            setup check; SRAM figures stay estimates
 =====  ==========================================  ========  ===============================================  ==========================================
 
 The review also asked that every budget that follows from the period be

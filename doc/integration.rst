@@ -403,26 +403,30 @@ up to M5.
 Static IR drop must stay within 3% of the supply at 1.25 times either
 workload's peak power, which is 2.4% at the measured power, shared as 0.5%
 inside a partition (from its M6 pins) and 1.9% in the top (from the bumps).
-The IR check on the final layouts, at TT and 0.7 V, read as below in
-release 2.0's release run (``closure-2.0c``, 1 GHz, each partition copy's
-current at its supply pins).
+The IR check on the final layouts, at TT and 0.7 V, read as below on the
+layouts of commit ``07fed76`` with the bump map above (1 GHz, each partition
+copy's current at its supply pins). Release 2.0's release run
+(``closure-2.0c``) had the former map, with bumps of the two rails about 26 um
+apart and 68 on each rail.
 
-=========  ========  ==========  ======  ======
-Level      Workload  Power (mW)  Drop    Limit
-=========  ========  ==========  ======  ======
-partition  func      51.34       0.190%  0.5%
-partition  shift     22.53       0.326%  0.5%
-top        func      248.45      1.053%  1.9%
-top        shift     121.78      1.317%  1.9%
-=========  ========  ==========  ======  ======
+=========  ========  ==========  ======  ===========  ======
+Level      Workload  Power (mW)  Drop    Release 2.0  Limit
+=========  ========  ==========  ======  ===========  ======
+partition  func      51.09       0.206%  0.190%       0.5%
+partition  shift     22.56       0.295%  0.326%       0.5%
+top        func      247.58      1.512%  1.053%       1.9%
+top        shift     119.28      1.507%  1.317%       1.9%
+=========  ========  ==========  ======  ===========  ======
 
 The top's power includes the four partitions. The functional workload is
 64-byte packets at one per five cycles on every port, 30% held and 10%
 duplicated, with the switching activity of the gate-level workload run. The
 shift workload is continuous shift, all flops toggling in each cycle of their
-250 MHz clock. The sign-off's IR check read 1.772% at the top with
-245.8 mW and 0.190% in the partition with 51.3 mW (run ``closure-2.0c``;
-1.488% and 0.198% in release 1.2 at 850 MHz). On
+250 MHz clock. On the layouts of commit ``07fed76`` the sign-off's IR check,
+fed at the bump sites, read 1.686% at the top with 244.9 mW and 0.206% in the
+partition with 51.0 mW. Fed along the whole M9 straps, it had read 1.772% at
+the top with 245.8 mW and 0.190% in the partition with 51.3 mW (run
+``closure-2.0c``; 1.488% and 0.198% in release 1.2 at 850 MHz). On
 release 1.2's layout the top's functional map with the partitions' pin
 currents reads 0.893% at 850 MHz and 1.045% at 1 GHz, against 1.700% and
 1.925% with one node for each copy (run ``ir-partition-pins``).

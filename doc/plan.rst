@@ -547,7 +547,9 @@ within the partition's span. The register port and the test pins enter on
 the west edge, and ``clk`` and ``rst_n`` on the north edge at the centre.
 Partitions route up to M6 with their supply pins on M6. The top routes up to
 M7 and crosses the partitions on M7 only. M8 and M9 carry power from bumps at
-a 50 um pitch.
+a 50 um pitch. The M9 straps are the block's supply pins, one rail each and
+25 um apart, so the bumps stand in rows with the rails alternating from row to
+row and one bump on each M9 strap of the row's rail.
 
 Power
 -----
