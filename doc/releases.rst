@@ -17,54 +17,45 @@ ECO stage tried on its layouts. It is not signed off yet.
 State
 ~~~~~
 
-The candidate's design and flow are those of commit ``8141ed3``. Later
-commits add the metal-only ECO stage, the records and a mutant draw held to
-the register decode, and change the top's list of crossings (``71d32e6``);
-none changes the layouts. No single ``make signoff`` from a clean checkout
-has passed at both levels yet:
+The candidate's design and flow are those of commit ``07fed76``. Against the
+earlier candidate ``8141ed3`` it mends six faults found on its layouts: the
+bank scheduling (a write-back that took a grant slot from collisions, and an
+urgency rule under which ports and register accesses could wait without
+bound), the SRAM's setup check, which had none of the typical-view derate,
+the top's grid and IR checks, which assumed bumps 26 um apart, and the
+crossings waivers on ``mbist_en``, which rested on a condition that the
+interface did not state (run record "Bank scheduling, SRAM setup check, bump
+map and BIST enable"). Both levels were laid out again.
+
+``closure-2.1c`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=10 THREADS=4`` on ``07fed76`` from a clean clone with an empty
+build folder (18:30 to 20:07 UTC). It gave SIGNOFF PASS at ``kapiti_port``
+(29 passed) and at ``kapiti_rde`` (30 passed), renewed ``runs/signoff.csv``,
+wrote the hand-off (35 files, with the spare lists), and every own check and
+netlist simulation passed. ``make sim-mbist-faults-all`` passed (40 of 40)
+on a working build with the same layouts and netlists byte for byte.
+``signoff run --release`` on that build (run ``release-2.1c``) gave SIGNOFF
+PASS at ``kapiti_port`` (30 passed) and at ``kapiti_rde`` (31 passed).
+
+Open: the metal-only ECO trial on these layouts and its sign-off, and a
+mutant that reaches REVISION's read arm.
+
+Earlier runs of the release:
 
 - ``closure-2.1`` (commit ``72a8c7c``) built both levels and the hand-off.
   The partition's sign-off failed ``slack`` on hold in capture mode at FF
   (-5.6 ps on five configuration inputs), because the new minimum input
   delays in func left capture, whose tester budget is 0, without the hold
-  cells it needs. The run was stopped. Commit ``8141ed3`` lets the
-  partition's routed repair see capture mode.
-- ``closure-2.1b`` (commit ``8141ed3``, a clean clone with an empty build
-  folder, ``make -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10
-  THREADS=4``) built both levels and the hand-off (35 files). The
-  partition's sign-off passed 28 checks and failed one, ``rtl``, which could
-  not run: reading the RTL had not finished after 15 minutes, while the
-  machine ran several other sign-offs beside it (a load of about 30 on 15
-  cores). The make stopped there, so the top's sign-off, the netlist
-  simulations and the own checks were run by hand on that run's build.
-- ``release-2.1-port``: ``signoff run --release`` of the partition on
-  ``closure-2.1b``'s layouts. It passed 21 checks (slack, rtl, equiv,
-  crossings, power and ir among them) and was then killed by the
-  out-of-memory killer at 07:30 UTC, with drc, gatesim and mutants
+  cells it needs. Commit ``8141ed3`` lets the partition's routed repair see
+  capture mode.
+- ``closure-2.1b`` (commit ``8141ed3``) built both levels and the hand-off.
+  The partition's sign-off failed ``rtl``, which could not run (reading the
+  RTL had not finished after 15 minutes at a load of about 30 on 15 cores),
+  and the make stopped there. On its build the top's sign-off failed
+  ``crossings`` (two chains ending on ``u_regport.held_addr``, listed since
+  commit ``71d32e6``), and the partition's ``signoff run --release`` was
+  killed by the out-of-memory killer with drc, gatesim and mutants
   undecided.
-- ``closure-2.1b-top``: the top's sign-off on ``closure-2.1b``'s layouts.
-  Slack passed 81 of 81 items (setup +16.1 ps in func at SS, hold
-  +16.5 ps in capture at FF), and drc, lvs, equiv, rtl, gatesim, bench,
-  coverage and mutants (93.3% of 30, 95% of 20) passed among 26 checks.
-  ``crossings`` failed: two chains now end on ``u_regport.held_addr``,
-  which the list of crossings did not name; commit ``71d32e6`` names it,
-  and crossings then passed 17 of 17 on the same layouts. ``power``, ``ir``
-  and ``levels`` could not run, because the partition's report was being
-  written by the make at the time; run again, power and ir passed
-  (246.3 mW, 1.775%), and levels failed, since the partition's report says
-  FAIL. ``record`` failed against release 2.0's recorded figures (setup
-  0.0161 against 0.0513 ns), as it does without ``--record``.
-- On ``closure-2.1b``'s netlists: shift through all 72 chains (53,960
-  flops), the four-state reset of both levels and BIST of all 40 SRAMs at
-  eight phases of ``mbist_en`` (2,567 cycles) passed. ``make own-checks``
-  passed: SLVT, hold buffers, flat timing in every mode and corner, shift
-  edges, the IR maps of both workloads, the pin order, the hand-off (35
-  files), the scan inputs, the spare cells and the REVISION ties.
-
-Open: one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-the candidate with an empty build folder, on a machine that runs nothing
-else, then ``signoff run --release`` at both levels, ``make
-sim-mbist-faults-all`` and ``make handoff``.
 
 Changes against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,8 +81,23 @@ Changes against release 2.0
 - New own checks: ``check-spares`` and ``check-revision-ties``, with bad
   inputs. The hand-off holds a spare-cell list for each level (35 files).
 - The metal-only ECO stage (``flow/metal_eco.tcl`` and ``flow/metal_eco.mk``)
-  and its trial on release 2.1's routed layouts (``runs/eco-2.1.rst``),
+  and its trial on the layouts of commit ``72a8c7c`` (``runs/eco-2.1.rst``),
   not part of the release.
+- Bank scheduling: a write-back that meets a grant goes in the next cycle,
+  so a bank grants every second cycle whatever the cycles of its earlier
+  grants, and a request's urgency grows with its wait up to 15, so that
+  every wait at the arbiter is bounded (11 cycles, 9 at the outer ports,
+  outside a table clear). The bench's ``bank_slots``, ``bank_shares`` and
+  ``table_wait`` tests fail on the former RTL. The draw's state input picks
+  between two states where it picked among three.
+- The SRAM's setup check is derated late by 40% at both levels (70 ps at
+  SS), as its delays are.
+- The top's bumps stand at a 50 um pitch, in a staggered array on release
+  1.2's M9 straps (32 on ``VDD``, 34 on ``VSS``), with M8 every 6.73 um, and
+  the sign-off's IR check is fed at them.
+- The interface states that ``mbist_en`` rises only while every stream valid
+  is low and no register access is in flight, and states eleven behaviours at
+  the ports and registers that it had left open.
 
 Release 2.0
 -----------

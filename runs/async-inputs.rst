@@ -30,7 +30,7 @@ and ``runs/async-inputs/kapiti_rde.tsv``.
 
 The flops behind those cells were traced through the logic in the same
 databases and agree with the crossings listings of the sign-off, which was run
-on these layouts with this release's constraints (run ``RELEASE_RUN``).
+on these layouts with this release's constraints (run ``closure-1.2``).
 The partition's port enable reaches
 1,905 flops in both, and ``mbist_en`` reaches 57 flops of the top through its
 gates in both. The sign-off's check does not search shift mode, so the shift

@@ -129,28 +129,31 @@ Release runs
 Against release 2.0
 -------------------
 
-Sign-off figures of ``closure-2.0c`` and of ``closure-2.1b`` (partition
-from the release run, top from ``closure-2.1b-top``):
+Sign-off figures of ``closure-2.0c``, of ``closure-2.1b`` (partition
+from the release run, top from ``closure-2.1b-top``) and of ``closure-2.1c``
+(commit ``07fed76``, after the mends of the run record "Bank scheduling, SRAM
+setup check, bump map and BIST enable"; the top's IR drop there is fed at the
+bumps, the others along the whole M9 straps):
 
-==========================================  ================  ================
-Figure                                      ``closure-2.0c``  ``closure-2.1b``
-==========================================  ================  ================
-partition setup slack, func SS (ps)         +11.0             +39.1
-partition hold slack, worst, FF (ps)        +12.2             +6.8
-top setup slack, func SS (ps)               +51.3             +16.1
-top hold slack, worst, FF (ps)              +14.6             +16.5
-flat setup, func SS (ps)                    +32.3             +4.2
-flat hold, FF (ps)                          +13.1             +13.4
-shift edges, SS and FF (ps)                 471.4, 617.7      609.0, 671.8
-SLVT share, partition and top (%)           8.22, 14.85       2.72, 16.46
-hold buffers, partition and top (%)         2.81, 4.76        2.69, 4.80
-IR drop sign-off, partition and top (%)     0.190, 1.772      0.189, 1.775
-power, partition and top (mW)               51.3, 245.8       51.4, 246.3
-cells after layout, partition and top       43,228, 24,502    44,308, 25,150
-spare groups, partition and top             none              93, 47
-spare share of cell area (%)                none              1.86, 2.21
-spare reach, worst register (um)            none              19.6; 19.5, 18.4
-==========================================  ================  ================
+==========================================  ================  ================  ================
+Figure                                      ``closure-2.0c``  ``closure-2.1b``  ``closure-2.1c``
+==========================================  ================  ================  ================
+partition setup slack, func SS (ps)         +11.0             +39.1             +32.0
+partition hold slack, worst, FF (ps)        +12.2             +6.8              +12.6
+top setup slack, func SS (ps)               +51.3             +16.1             +37.2
+top hold slack, worst, FF (ps)              +14.6             +16.5             +11.6
+flat setup, func SS (ps)                    +32.3             +4.2              +30.6
+flat hold, FF (ps)                          +13.1             +13.4             +13.5
+shift edges, SS and FF (ps)                 471.4, 617.7      609.0, 671.8      433.7, 600.3
+SLVT share, partition and top (%)           8.22, 14.85       2.72, 16.46       4.53, 14.12
+hold buffers, partition and top (%)         2.81, 4.76        2.69, 4.80        2.56, 3.94
+IR drop sign-off, partition and top (%)     0.190, 1.772      0.189, 1.775      0.206, 1.686
+power, partition and top (mW)               51.3, 245.8       51.4, 246.3       51.0, 244.9
+cells after layout, partition and top       43,228, 24,502    44,308, 25,150    43,914, 25,716
+spare groups, partition and top             none              93, 47            93, 54
+spare share of cell area (%)                none              1.86, 2.21        1.87, 2.49
+spare reach, worst register (um)            none              19.6; 19.5, 18.4  17.9; 19.6, 16.7
+==========================================  ================  ================  ================
 
 The table is written by hand from the runs' reports:
 ``scripts/release_figures.py``
@@ -216,3 +219,7 @@ Weaknesses found and left
   the top's draw class +4.8 ps at the flow's extraction.
 - ``constraints/kapiti_rde/mbist.sdc`` still quotes release 1.2's spread of
   ``mbist_en`` (944 ps) in a comment.
+
+The first two were mended in commit ``531109b``, and on ``closure-2.1c``'s
+layouts the flat setup margin is +30.6 ps and the draw class +30.6 ps (run
+record "Bank scheduling, SRAM setup check, bump map and BIST enable").

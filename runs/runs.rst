@@ -64,6 +64,9 @@ closure-2.1         ``72a8c7c``  top        fill, GDS           +21.7   0       
 closure-2.1b        ``8141ed3``  partition  fill, GDS           +36.4   0       +13.1  --        0    8,022
 closure-2.1b        ``8141ed3``  top        fill, GDS           +4.6    0       +18.1  --        0    3,417
 eco-2.1-trial       work tree    top        ECO, fill, GDS      +21.8   0       +18.1  --        0    3,463
+faults-2.1c-a       ``531109b``  top        fill, GDS           +25.1   0       +18.1  --        0    3,819
+closure-2.1c        ``07fed76``  partition  fill, GDS           +38.4   0       +13.0  1         0    7,991
+closure-2.1c        ``07fed76``  top        fill, GDS           +30.5   0       +18.1  54        0    3,477
 ==================  ===========  =========  ==================  ======  ======  =====  ========  ===  =============
 
 .. [1] The top's figure counts the four partitions' outlines as placed area.
@@ -120,6 +123,10 @@ Records:
   ``-s3``), the release runs ``closure-2.1`` and ``closure-2.1b``, the
   checks run by hand on the second one's layouts, and release 2.0's figures
   beside.
+- ``faults-2.1c.rst``: six faults found on release 2.1's candidate (bank
+  scheduling, the SRAM's setup check, the bump map, the ``mbist_en``
+  waivers), their mends and tests, the run ``faults-2.1c-a`` and the release
+  run ``closure-2.1c``.
 - ``path-classes-2.1.rst``: release 2.1's setup paths by class against
   release 2.0's.
 - ``eco-2.1.rst``: the metal-only ECO stage and its trial

@@ -1,24 +1,24 @@
 name,figure,value
 kapiti_port,bench_collide_lost_cycles,0
-kapiti_port,bench_decision_cycles,3.839
+kapiti_port,bench_decision_cycles,3.478
 kapiti_port,bench_latency_cycles,20
 kapiti_port,bench_mbist_cycles,2567
 kapiti_port,bench_segment_cycles,1
 kapiti_port,bench_workload_from_ns,3397
 kapiti_port,bench_workload_to_ns,7097
-kapiti_port,cell_area_um2,7864.48
+kapiti_port,cell_area_um2,7990.64
 kapiti_port,core_area_um2,24005.1
 kapiti_port,die_area_um2,24680.9
-kapiti_port,excepted_endpoints,6390
+kapiti_port,excepted_endpoints,6386
 kapiti_port,exceptions,18
-kapiti_port,hold_slack_ns,0.012193
+kapiti_port,hold_slack_ns,0.012625
 kapiti_port,max_delays_ns,21
 kapiti_port,period_ns,1
-kapiti_port,power_mw,51.2654
-kapiti_port,setup_slack_ns,0.011038
-kapiti_port,synth_cells,35985
-kapiti_port,timed_endpoints,95753
-kapiti_port,wire_length_um,336117
+kapiti_port,power_mw,51.019
+kapiti_port,setup_slack_ns,0.032
+kapiti_port,synth_cells,35879
+kapiti_port,timed_endpoints,95751
+kapiti_port,wire_length_um,340788
 kapiti_port_eco,bench_collide_lost_cycles,0
 kapiti_port_eco,bench_decision_cycles,3.839
 kapiti_port_eco,bench_latency_cycles,20
@@ -40,25 +40,25 @@ kapiti_port_eco,synth_cells,36006
 kapiti_port_eco,timed_endpoints,95747
 kapiti_port_eco,wire_length_um,341034
 kapiti_rde,bench_collide_lost_cycles,0
-kapiti_rde,bench_decision_cycles,3.839
+kapiti_rde,bench_decision_cycles,3.478
 kapiti_rde,bench_latency_cycles,20
 kapiti_rde,bench_mbist_cycles,2567
 kapiti_rde,bench_segment_cycles,1
 kapiti_rde,bench_workload_from_ns,3397
 kapiti_rde,bench_workload_to_ns,7097
-kapiti_rde,cell_area_um2,3352.12
+kapiti_rde,cell_area_um2,3477.02
 kapiti_rde,core_area_um2,144489
 kapiti_rde,die_area_um2,146677
-kapiti_rde,excepted_endpoints,1527
+kapiti_rde,excepted_endpoints,1635
 kapiti_rde,exceptions,30
-kapiti_rde,hold_slack_ns,0.013364
+kapiti_rde,hold_slack_ns,0.0116
 kapiti_rde,max_delays_ns,53
 kapiti_rde,period_ns,1
-kapiti_rde,power_mw,245.837
-kapiti_rde,setup_slack_ns,0.051336
-kapiti_rde,synth_cells,15431
-kapiti_rde,timed_endpoints,34385
-kapiti_rde,wire_length_um,445098
+kapiti_rde,power_mw,244.939
+kapiti_rde,setup_slack_ns,0.037235
+kapiti_rde,synth_cells,16501
+kapiti_rde,timed_endpoints,34459
+kapiti_rde,wire_length_um,447767
 kapiti_rde_eco,bench_collide_lost_cycles,0
 kapiti_rde_eco,bench_decision_cycles,3.839
 kapiti_rde_eco,bench_latency_cycles,20
